@@ -99,6 +99,8 @@ module kenai_wcu_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", clk_period_ns)) ;
@@ -204,8 +206,8 @@ module kenai_wcu_tb;
     .pt_in_side     (pt_in_side),
     .pt_out_data    (pt_out_data),
     .pt_out_side    (pt_out_side),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .scan_in        (9'b0),
     .scan_out       (scan_out)
   );
@@ -284,6 +286,7 @@ module kenai_wcu_tb;
 
   logic [271:0] pass_history [2];
   int           pass_count = 0;
+  bit           shifting = 0;
 
   longint write_beats = 0;
   longint read_beats = 0;
@@ -662,7 +665,9 @@ module kenai_wcu_tb;
 
   // pass-through stations
 
+  // the stations are on the scan chains, so the check starts again after a shift
   function automatic void sample_passthru();
+    if (shifting) pass_count = 0;
     if (pass_count >= 2 && {pt_out_data, pt_out_side} != pass_history[1])
       fail("pass-through bus is not the west input of two cycles before");
     pass_history[1] = pass_history[0];
@@ -862,6 +867,37 @@ module kenai_wcu_tb;
     drop_core_state();
     #(clk_period_ns * real'(low_cycles));
     rst_n = 1'b1;
+  endtask
+
+  // both resets stay low through the shift and the first functional edges after it
+  task automatic scan_shift(int shift_cycles);
+    real functional_period = clk_period_ns;
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_hit = 1;
+    in_init = 1;
+    drop_core_state();
+    step(4);
+    ring_wait(2);
+
+    shifting = 1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    clk_period_ns = 10.0;
+    step(shift_cycles);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    clk_period_ns = functional_period;
+    step(4);
+    ring_wait(2);
+    shifting = 0;
+
+    rst_n = 1'b1;
+    #(23.0);
+    ring_rst_n = 1'b1;
+    wait_init();
+    ring_wait(4);
   endtask
 
   task automatic ring_reset(int low_cycles);
@@ -1758,6 +1794,24 @@ module kenai_wcu_tb;
     random_traffic(0, 40, pool, 40, 0);
     random_traffic(1, 40, pool, 40, 0);
     final_checks(16);
+
+    // scan shift, then a functional start
+    ring_write(REG_SCRATCH, 32'h5a5a_0f0f);
+    ring_write(REG_CONFIG, 32'h0000_0331);
+    ring_wait(10);
+    ring_expect(REG_CONFIG, CONFIG_BITS, 32'h0000_0331, "CONFIG before scan shift");
+    void'(write_line(0, pool[8], 4));
+    void'(write_line(1, pool[9], 2));
+    step(3);
+    scan_shift(40);
+    ring_expect(REG_ID, '1, ID_VALUE, "ID after scan shift");
+    ring_expect(REG_SCRATCH, '1, 32'h0, "SCRATCH after scan shift");
+    ring_wait(16);
+    ring_expect(REG_CONFIG, CONFIG_BITS, CONFIG_RESET, "CONFIG after scan shift");
+    ring_expect(REG_STATUS, 32'h1fff, 32'h0, "STATUS after scan shift");
+    random_traffic(0, 30, pool, 40, 0);
+    random_traffic(1, 30, pool, 40, 0);
+    final_checks(8);
   endtask
 
   task automatic test_ring_reset();
