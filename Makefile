@@ -8,11 +8,12 @@ CONFIG := signoff/kenai_wcu.toml
 all: place
 
 include flow/flow.mk
+include flow/route.mk
 -include model/model.mk
 -include scripts/checks.mk
 
 # checks run on every landing
-test: lock bench place early check-floorplan check-floorplan-selftest
+test: lock bench coverage place early check-floorplan check-floorplan-selftest
 
 lock:
 	$(SIGNOFF) lock
@@ -26,5 +27,12 @@ coverage:
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.odb -j $(THREADS) --out build/signoff/early
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full
+# the whole sign-off on a layout rebuilt from the sources, then the own checks on the final database
+# every part runs even after one fails, and the target fails if any did
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	for check in check-floorplan check-scan-final check-vt-final check-xprop; do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status

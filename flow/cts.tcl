@@ -2,15 +2,7 @@ source $::env(FLOW_SETUP)
 set_thread_count $threads
 read_db $build/place.odb
 
-# corners
-set fast_libs [string map {_SS_ _FF_} $slow_libs]
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $fast_libs $macro_libs] {
-    read_liberty -corner fast $lib
-}
+source flow/corners.tcl
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 
@@ -23,21 +15,6 @@ set_dont_use $dont_use
 
 set report $build/reports/cts.rpt
 file delete $report
-proc note {text} {
-    set channel [open $::report a]
-    puts $channel $text
-    close $channel
-    puts $text
-}
-proc report_slack {title} {
-    note "$title"
-    foreach corner {slow fast} {
-        foreach side {max min} {
-            note [format "  %-4s %-3s  wns %8.2f  tns %10.2f" $corner $side \
-                [sta::worst_slack -scene $corner -$side] [sta::total_negative_slack -scene $corner -$side]]
-        }
-    }
-}
 
 # sram clock pins
 # taken off the net while the tree is built, so that the builder doesn't give the macros a tree of their own
@@ -52,6 +29,83 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 note "[expr {[llength $sram_clock_pins] / 2}] macro clock pins taken off the tree"
+
+# clock gate clones
+# a gate hung on the tree as one sink ended up to 100 ps off the ungated registers, wherever its subtree was tapped,
+# so each gate is cloned for every cluster of its registers and the clones are leaves of the tree like its buffers
+set block [ord::get_db_block]
+set gate_fanout 24
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set registers {}
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK" || [$term getInst] ne $gate} {
+            if {[$term getInst] eq $gate} continue
+            lassign [$term getAvgXY] found x y
+            lappend registers [list $term $x $y]
+        }
+    }
+    set count [llength $registers]
+    if {$count <= $gate_fanout} continue
+
+    # clusters from columns of equal count, each cut into runs along y
+    set clusters [expr {($count + $gate_fanout - 1) / $gate_fanout}]
+    set columns [expr {int(ceil(sqrt($clusters)))}]
+    set per_column [expr {($count + $columns - 1) / $columns}]
+    set registers [lsort -integer -index 1 $registers]
+    set groups {}
+    for {set start 0} {$start < $count} {incr start $per_column} {
+        set column [lsort -integer -index 2 [lrange $registers $start [expr {$start + $per_column - 1}]]]
+        set runs [expr {([llength $column] + $gate_fanout - 1) / $gate_fanout}]
+        set size [expr {([llength $column] + $runs - 1) / $runs}]
+        for {set first 0} {$first < [llength $column]} {incr first $size} {
+            lappend groups [lrange $column $first [expr {$first + $size - 1}]]
+        }
+    }
+
+    # the first group stays on the gate, each other gets a clone with the same inputs
+    set inputs {}
+    foreach term [$gate getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend inputs [[$term getMTerm] getName] [$term getNet]
+        }
+    }
+    set index 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            lassign $entry term x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set center_x [expr {$sum_x / [llength $group]}]
+        set center_y [expr {$sum_y / [llength $group]}]
+        if {$index == 0} {
+            $gate setLocation $center_x $center_y
+            incr index
+            continue
+        }
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+        foreach {pin net} $inputs {
+            [$clone findITerm $pin] connect $net
+        }
+        set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_clone$index"]
+        [$clone findITerm GCLK] connect $net
+        foreach entry $group {
+            set term [lindex $entry 0]
+            $term disconnect
+            $term connect $net
+        }
+        $clone setLocation $center_x $center_y
+        $clone setPlacementStatus PLACED
+        incr index
+        incr clones
+    }
+}
+detailed_placement
+note "$clones clock gate clones for clusters of at most $gate_fanout registers"
 
 # clock tree
 # no dummy loads: with two corners loaded the builder finds no master for them (CTS-0118)
@@ -165,7 +219,9 @@ foreach {term net_name} $sram_clock_pins {
 note "[dict size $sinks] clock gates and macros to hang on [dict size $taps] tree nets"
 
 # a far tap drags a long wire onto its net and delays every register below it
+# one sink a tap left most gates on poor taps in the first trial; three barely load a leaf net
 set tap_reach 25
+set tap_sinks 3
 proc hang {name required} {
     global sinks taps used
     lassign [dict get $sinks $name] term
@@ -173,7 +229,8 @@ proc hang {name required} {
     set best ""
     set best_cost 1e30
     dict for {net_name tap} $taps {
-        if {[dict exists $used $net_name] && [dict get $used $net_name] ne $name} continue
+        if {[dict exists $used $net_name] && [llength [dict get $used $net_name]] >= $::tap_sinks
+                && $name ni [dict get $used $net_name]} continue
         lassign $tap net time tap_x tap_y
         set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
         set cost [expr {$distance <= $::tap_reach ? abs($time - $required) : 1000 + $distance}]
@@ -183,11 +240,15 @@ proc hang {name required} {
         }
     }
     if {[$term getNet] ne "NULL"} {
-        dict unset used [[$term getNet] getName]
+        set old [[$term getNet] getName]
+        if {[dict exists $used $old]} {
+            set names [dict get $used $old]
+            dict set used $old [lsearch -all -inline -not -exact $names $name]
+        }
         $term disconnect
     }
     $term connect $best
-    dict set used [$best getName] $name
+    dict lappend used [$best getName] $name
 }
 
 set used {}
@@ -200,19 +261,54 @@ dict for {name sink} $sinks {
 detailed_placement
 estimate_parasitics -placement
 
-# one correction for the load and wire that each sink adds to its net
-sta::worst_slack_cmd max
-set errors {}
-dict for {name sink} $sinks {
-    lassign $sink term pin before after offset
-    dict set errors $name [expr {[arrival $pin] + $after - $mean - $offset}]
-}
-dict for {name error} $errors {
-    if {abs($error) > 8} {
-        dict set required $name [expr {[dict get $required $name] - $error}]
-        hang $name [dict get $required $name]
+# two corrections for the load and wire that each sink adds to its net
+proc sink_errors {} {
+    global sinks mean
+    sta::worst_slack_cmd max
+    set errors {}
+    dict for {name sink} $sinks {
+        lassign $sink term pin before after offset
+        dict set errors $name [expr {[arrival $pin] + $after - $mean - $offset}]
     }
+    return $errors
 }
+foreach round {1 2} {
+    dict for {name error} [sink_errors] {
+        if {abs($error) > 8} {
+            dict set required $name [expr {[dict get $required $name] - $error}]
+            hang $name [dict get $required $name]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# delay for sinks still early
+# a gate with a short subtree can come early even on the latest tap in reach, so a chain of buffers goes ahead of it
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_step 14.0
+set delayed 0
+dict for {name error} [sink_errors] {
+    if {$error > -$delay_step} continue
+    lassign [dict get $sinks $name] term
+    set net [$term getNet]
+    lassign [$term getAvgXY] found x y
+    for {set index 0} {$index < round(-$error / $delay_step)} {incr index} {
+        set buffer [odb::dbInst_create $block $delay_master clkdelay_$delayed]
+        set delayed_net [odb::dbNet_create $block clkdelay_net_$delayed]
+        $delayed_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $delayed_net
+        incr delayed
+    }
+    $term disconnect
+    $term connect $net
+}
+note "$delayed delay buffers ahead of early gates and macros"
+detailed_placement
 estimate_parasitics -placement
 
 # port budgets now count from the built tree

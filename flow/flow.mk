@@ -15,9 +15,9 @@ TIMED = /usr/bin/time -f "$(notdir $@) %e s, %M KB" -a -o $(BUILD)/reports/runti
 SYNTH_INPUTS = flow/synth.tcl $(FLOW_SETUP) $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_SETUP)
 PDN_INPUTS = flow/pdn.tcl $(FLOW_SETUP)
-PLACE_INPUTS = flow/place.tcl flow/scan.tcl $(FLOW_SETUP) $(FUNC_SDC)
+PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/pins.tcl $(FLOW_SETUP) $(FUNC_SDC)
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-selftest check-scan check-scan-selftest FORCE
+.PHONY: synth floorplan pdn place power-sources check-floorplan check-floorplan-selftest check-scan check-scan-final check-scan-selftest FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -83,6 +83,12 @@ $(BUILD)/scan/place.v: $(BUILD)/place.odb scripts/scan_netlist.tcl
 check-scan: $(BUILD)/scan/place.v
 	scripts/scan_shift $< $(BUILD)/scan_chains.txt $(BUILD)/scan/shift
 
+$(BUILD)/scan/final.v: $(BUILD)/final.odb scripts/scan_netlist.tcl
+	SCAN_STAGE=final $(OPENROAD) scripts/scan_netlist.tcl > $(BUILD)/logs/scan_netlist_final.log
+
+check-scan-final: $(BUILD)/scan/final.v
+	scripts/scan_shift $< $(BUILD)/scan_chains.txt $(BUILD)/scan/shift_final
+
 # a chain with two scan inputs swapped must fail the shift check on that chain alone, and the floorplan check's chain rule
 check-scan-selftest: $(BUILD)/place.odb
 	$(OPENROAD) tests/cases/scan_broken_chain.tcl > $(BUILD)/logs/scan_broken_chain.log
@@ -97,3 +103,7 @@ check-scan-selftest: $(BUILD)/place.odb
 	    echo "check_floorplan passed a broken chain"; exit 1; \
 	fi
 	@grep "^FAIL scan_chains:" $(BUILD)/logs/scan_selftest_floorplan.log || { echo "check_floorplan did not fail scan_chains"; exit 1; }
+
+# power feed points for signoff/kenai_wcu.toml, printed from the power grid
+power-sources: $(BUILD)/pdn.odb
+	@$(OPENROAD) scripts/power_sources.tcl | grep '^sources\.'

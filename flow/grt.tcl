@@ -2,15 +2,7 @@ source $::env(FLOW_SETUP)
 set_thread_count $threads
 read_db $build/cts.odb
 
-# corners
-set fast_libs [string map {_SS_ _FF_} $slow_libs]
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $fast_libs $macro_libs] {
-    read_liberty -corner fast $lib
-}
+source flow/corners.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -24,31 +16,33 @@ unset_case_analysis [get_ports scan_en]
 
 set report $build/reports/grt.rpt
 file delete $report
-proc note {text} {
-    set channel [open $::report a]
-    puts $channel $text
-    close $channel
-    puts $text
-}
-proc report_slack {title} {
-    note "$title"
-    foreach corner {slow fast} {
-        foreach side {max min} {
-            note [format "  %-4s %-3s  wns %8.2f  tns %10.2f" $corner $side \
-                [sta::worst_slack -scene $corner -$side] [sta::total_negative_slack -scene $corner -$side]]
-        }
-    }
-}
 
 # global route
-# M8 and M9 carry the power grid only
+# M8 and M9 carry the power grid only. Each congestion iteration took about three minutes with over 10,000
+# overflows, so the route stops after eight and the overflow left is reported
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-tee -append -file $report "global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion.rpt -verbose"
+tee -append -file $report "global_route -congestion_iterations 8 -allow_congestion -congestion_report_file $build/reports/grt_congestion.rpt -verbose"
+estimate_parasitics -global_routing
+report_slack "after global route"
+
+# repair on global-route parasitics
+set_dont_use $dont_use
+repair_design -max_utilization [expr {int($max_utilization * 100)}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization [expr {int($max_utilization * 100)}]
+repair_timing -hold -hold_margin 3 -max_utilization [expr {int($max_utilization * 100)}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+global_connect
 
 # reports
 estimate_parasitics -global_routing
-report_slack "after global route"
+report_slack "after repair"
 foreach command {
     report_design_area
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}

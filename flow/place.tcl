@@ -53,7 +53,42 @@ foreach group $pin_sides {
     set_io_pin_constraint -pin_names [get_ports $pattern] -region [format "%s:%.3f-%.3f" $edge $start $end]
 }
 place_pins -hor_layers $pin_layers_pass -ver_layers $pin_layer_vertical
+source flow/pins.tcl
+spread_pins $pin_sides $pin_layer_vertical
+
+# channel blockages
+# the first trial's global route overflowed M6 across the macro row, where crossbar and port logic had filled the bank
+# channels; a partial blockage keeps most of each channel for its bank
+set block [ord::get_db_block]
+set spans {}
+set row_low 1e9
+set row_high 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    set row_low [expr {min($row_low, [ord::dbu_to_microns [$box yMin]])}]
+    set row_high [expr {max($row_high, [ord::dbu_to_microns [$box yMax]])}]
+}
+set edge $core_left
+set channels 0
+foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {$low - $edge > 2 * $macro_halo + 1.0} {
+        create_blockage -region [list [expr {$edge + $macro_halo}] $row_low [expr {$low - $macro_halo}] $row_high] \
+            -max_density [expr {int($channel_density * 100)}]
+        incr channels
+    }
+    set edge [expr {max($edge, $high)}]
+}
+puts "partial blockages at [expr {int($channel_density * 100)}]% on $channels channels"
+
 global_placement -timing_driven -density $place_density
+
+# the detailed placer takes a partial blockage for a full one, so the blockages end with global placement
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 # repair
 estimate_parasitics -placement

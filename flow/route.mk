@@ -1,10 +1,12 @@
-CTS_INPUTS = flow/cts.tcl $(FLOW_SETUP) $(FUNC_SDC)
-GRT_INPUTS = flow/grt.tcl $(FLOW_SETUP) $(FUNC_SDC)
+CTS_INPUTS = flow/cts.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
+GRT_INPUTS = flow/grt.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
+ROUTE_INPUTS = flow/droute.tcl $(FLOW_SETUP)
 
-.PHONY: cts grt
+.PHONY: cts grt route
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
 
 $(BUILD)/cts.md5: FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -12,8 +14,34 @@ $(BUILD)/cts.md5: FORCE
 $(BUILD)/grt.md5: FORCE
 	$(call stamp,$(GRT_INPUTS))
 
+$(BUILD)/route.md5: FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl > /dev/null
 
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/grt.log flow/grt.tcl > /dev/null
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/route.log flow/droute.tcl > /dev/null
+
+FINAL_INPUTS = flow/final.tcl $(FLOW_SETUP)
+GDS_INPUTS = flow/gds.py $(FLOW_SETUP)
+
+.PHONY: final gds
+
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.md5: FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(BUILD)/gds.md5: FORCE
+	$(call stamp,$(GDS_INPUTS))
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.md5
+	$(TIMED) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/gds.log

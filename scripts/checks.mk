@@ -1,4 +1,4 @@
-.PHONY: check-xprop check-xprop-selftest check-vt check-vt-selftest
+.PHONY: check-xprop check-xprop-selftest check-vt check-vt-final check-vt-selftest
 
 # unknown control outputs
 check-xprop:
@@ -20,6 +20,9 @@ check-xprop-selftest:
 # threshold mix
 check-vt: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_vt.tcl
+
+check-vt-final: $(BUILD)/final.odb
+	VT_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_vt.tcl
 
 # half the logic cells swapped to SLVT, and a missing database
 VT_SELFTEST = $(BUILD)/vt_selftest

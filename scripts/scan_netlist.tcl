@@ -1,4 +1,5 @@
 source $::env(FLOW_SETUP)
-read_db $build/place.odb
+set stage [expr {[info exists ::env(SCAN_STAGE)] ? $::env(SCAN_STAGE) : "place"}]
+read_db $build/$stage.odb
 file mkdir $build/scan
-write_verilog $build/scan/place.v
+write_verilog $build/scan/$stage.v

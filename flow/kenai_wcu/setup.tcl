@@ -62,6 +62,8 @@ set tap_distance 25
 
 # placement
 set place_density 0.62
+# most placement density in a bank channel, for its bank's logic, its return station and hold buffers
+set channel_density 0.50
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set max_utilization 0.70
