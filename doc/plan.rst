@@ -396,7 +396,9 @@ stable for at least two cycles of the receiving clock before it is used.
 
 Clock gates (``wcu_clock_gate`` on ``ICGx1_ASAP7_75t_L``, enable overridden by
 ``scan_en``) are instantiated in the RTL for each entry's beat registers, the
-crossbar stations, the flush buffer and the ring node's register file.
+crossbar stations, the flush buffer and the ring node's register file. Before
+the tree is built, the flow clones each gate for every cluster of at most 24
+of its registers, so that every gate is a leaf of the tree.
 
 The macro clock pins may be taken from the register tree up to about 40 ps
 early. This covers most of the 50 ps of hold that their inputs need without

@@ -6,8 +6,8 @@ read_db $build/grt.odb
 # the guides of the global-route stage are kept in its database. The iterations are bounded, so that a route from
 # congested guides ends with its violations reported
 set route_iterations 8
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $build/reports/route_antennas.rpt
 
 # routing checks

@@ -110,6 +110,42 @@ if {$placed != 24} {
     error "found $placed of 24 macros"
 }
 
+# macro pins on tracks
+# pins off the M4 tracks left the detailed router without a path to them (DRT-0255), so each macro moves up to the
+# nearest position that puts its signal pins on track, clear of the macro below it in its column
+set m4_grid [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
+set track_origin [lindex $m4_grid 0]
+set track_pitch [expr {[lindex $m4_grid 1] - $track_origin}]
+set macros_by_height {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros_by_height [list $inst [[$inst getBBox] yMin]]
+    }
+}
+set moved {}
+foreach entry [lsort -integer -index 1 $macros_by_height] {
+    set inst [lindex $entry 0]
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] ni {POWER GROUND}} break
+    }
+    set pin [$term getBBox]
+    set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch}]
+    set shift [expr {($track_pitch - $offset) % $track_pitch}]
+    set box [$inst getBBox]
+    foreach other $moved {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]
+                && [$other_box yMax] > [$box yMin] + $shift} {
+            set shift [expr {$shift + $track_pitch * (([$other_box yMax] - [$box yMin] - $shift + $track_pitch - 1) / $track_pitch)}]
+        }
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+}
+
 # scan flops
 # every DFFHQN becomes SDFHx1 before placement, so placement sees the scan area; the reset synchronizers map to DFFASRHQN and stay
 set scan_master [[ord::get_db] findMaster $scan_flop]

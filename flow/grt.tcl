@@ -18,31 +18,19 @@ set report $build/reports/grt.rpt
 file delete $report
 
 # global route
-# M8 and M9 carry the power grid only. Each congestion iteration took about three minutes with over 10,000
-# overflows, so the route stops after eight and the overflow left is reported
+# M8 and M9 carry the power grid only. Each congestion iteration took about three minutes with over 7,000
+# overflows, so the route stops after five and the overflow left is reported
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-tee -append -file $report "global_route -congestion_iterations 8 -allow_congestion -congestion_report_file $build/reports/grt_congestion.rpt -verbose"
-estimate_parasitics -global_routing
-report_slack "after global route"
+tee -append -file $report "global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/reports/grt_congestion.rpt -verbose"
 
-# repair on global-route parasitics
-set_dont_use $dont_use
-repair_design -max_utilization [expr {int($max_utilization * 100)}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization [expr {int($max_utilization * 100)}]
-repair_timing -hold -hold_margin 3 -max_utilization [expr {int($max_utilization * 100)}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+# no repair here: with thousands of overflows left, each repair buffer re-routed its nets incrementally and
+# repair_design had not finished after 25 minutes, so timing is repaired on the routed database
 global_connect
 
 # reports
 estimate_parasitics -global_routing
-report_slack "after repair"
+report_slack "after global route"
 foreach command {
     report_design_area
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -55,8 +43,7 @@ foreach command {
 }
 
 # antennas
-# after the timing reports: estimate_parasitics -global_routing stopped with EST-0005 when it followed them
-tee -append -file $report {repair_antennas -iterations 5}
+# the kit has no antenna rules, so this only confirms that there is nothing to repair
 tee -append -file $report "check_antennas -report_file $build/reports/grt_antennas.rpt"
 
 write_guides $build/grt.guide

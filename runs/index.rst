@@ -100,3 +100,47 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - 92,090 (after CTS)
      - 27,095
      - `cts-grt-trial.rst <cts-grt-trial.rst>`_
+   * - place 7
+     - f699fd5
+     - placement, spread pins, channel blockages
+     - 0 (+16.69)
+     - 0
+     -
+     - 13,406 (two iterations)
+     -
+     - 76,240
+     - 26,227
+     - `congestion.rst <congestion.rst>`_
+   * - fence trial
+     - f699fd5 with the north-band fence
+     - placement
+     - -23.5
+     - -25.6
+     -
+     - 28,686 (two iterations)
+     -
+     - 76,240
+     - 26,225
+     - `congestion.rst <congestion.rst>`_
+   * - cts 2
+     - f699fd5
+     - clock tree, gates cloned
+     - -15.2
+     - -41
+     - +1.9 (slow), -3.4 (fast)
+     -
+     -
+     - 101,000 (after CTS)
+     - 27,939
+     - `cts.rst <cts.rst>`_
+   * - route 1
+     - f699fd5 with five congestion iterations and no repair
+     - global route; detailed route stopped (DRT-0255)
+     - -114.7 (global route)
+     - -4,270
+     - -55.2 (fast)
+     - 6,365
+     -
+     - 101,000 (after CTS)
+     - 27,939
+     - `route.rst <route.rst>`_

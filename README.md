@@ -10,24 +10,28 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed database of the run named in the table below
-(macros dark, standard cells light, pins red).
+The picture is the placed database of commit f699fd5 (macros dark, standard
+cells light, pins red).
 
 ## Targets and results
 
-Figures come from commit 9c49ecc (RTL, testbench and flow). Timing is at
-placement, before the clock tree, at the slow corner with ideal clocks, and
-rests on the SRAM macros' typical-only views, so it is an estimate.
+Figures come from commit f699fd5 (RTL of 9842c2b, testbench, flow) unless
+the source names another. Timing rests on the SRAM macros' typical-only
+views, so it is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | worst setup slack +9.5 ps, TNS 0, at placement with ideal clocks and scan stitched | runs/scan.rst |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | worst setup slack +16.7 ps at placement with ideal clocks; -15.2 ps after the tree and repair; -114.7 ps after global route, not repaired | runs/congestion.rst, runs/cts.rst, runs/route.rst |
+| hold | met at every corner | met at the slow corner and -3.4 ps at the fast corner after the tree; -55.2 ps at the fast corner after global route | runs/cts.rst, runs/route.rst |
 | throughput, 4-beat full-mask lines | at least 2.0 beats per cycle | 2.000 | bench, `+test=workload` |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7 | bench, `+test=latency` |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, `+test=latency` |
-| cells | about 50,000 (ceiling 100,000) | 76,240 after synthesis, 24 macros included | runs/entries.rst |
-| starting utilization | 52% | 52.0% at the floorplan, 56% placed | runs/scan.rst |
+| coverage | 90% of lines and branches | 100% and 100% | `make coverage` |
+| cells | about 50,000 (ceiling 100,000) | 76,240 after synthesis, 24 macros included; 101,000 after the tree with 6,979 taps | runs/entries.rst, runs/cts.rst |
+| starting utilization | 52% | 52.0% at the floorplan, 56% placed, 60% after the tree | runs/congestion.rst, runs/cts.rst |
+| die area | 47,787 um2 at RTL freeze | 308.88 x 154.71 um | floorplan report |
 | SLVT share | at most 32% of cells | 0% (LVT only so far) | flow settings |
+| routing | no overflow, no DRC | 6,365 global-route overflows; detailed route not finished | runs/route.rst |
 | static IR drop | at most 3% per rail | not run (no routed database yet) | |
 | signoff | SIGNOFF PASS | not signed off | see Status |
 
@@ -38,18 +42,22 @@ The test command, which CI runs from `.ci/run` on a clean clone:
     make test
 
 It runs `signoff lock`, the testbench with mutants
-(`signoff run signoff/kenai_wcu.toml --only lock,design,bench,mutants`), the
-flow through placement, `signoff run --early` on the placed database, and the
-floorplan check with its self-test. Other targets:
+(`signoff run signoff/kenai_wcu.toml --only lock,design,bench,mutants`),
+`signoff run --only coverage`, the flow through placement, `signoff run
+--early` on the placed database, and the floorplan check with its self-test.
+Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
+| `make cts`, `grt`, `route`, `final`, `gds` | clock tree, global route with repair, detailed route, fill, and the GDS stream with its checks |
+| `make signoff` | rebuilds everything to the GDS, then runs the whole `signoff run` and the own checks on the final database (outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan rules |
-| `make check-scan` | shifts a pattern through every scan chain of the placed netlist in Icarus |
+| `make check-scan`, `check-scan-final` | shifts a pattern through every scan chain of the placed or final netlist in Icarus |
 | `make check-xprop` | four-state Icarus simulation: no control output unknown after reset |
-| `make check-vt` | SLVT share of the placed cells against 32% |
+| `make check-vt`, `check-vt-final` | SLVT share of the placed or final cells against 32% |
 | `make check-scan-selftest`, `check-xprop-selftest`, `check-vt-selftest` | each own check on a bad input, which it must fail |
+| `make power-sources` | prints the bump feed points of `signoff/kenai_wcu.toml` from the power grid |
 | `make model` | runs the two Murphi models with rumur (outside CI) |
 | `make coverage` | `signoff run --only coverage` |
 
@@ -63,10 +71,10 @@ count.
 |---|---|
 | `signoff` 1.6d | the project's sign-off command, configured in `signoff/` |
 | Yosys 0.69 (read_slang built in) | synthesis |
-| OpenROAD 26Q2 | floorplan, power grid, placement |
+| OpenROAD 26Q2 | floorplan, power grid, placement, clock tree, routing, fill |
 | Verilator 5.046 | testbench (through `signoff`) |
 | Icarus Verilog 13 | four-state simulation |
-| KLayout 0.30 (Python module) | layout picture |
+| KLayout 0.30 (Python module) | GDS stream and layout picture |
 | rumur (Debian package) | Murphi models, `make model` only |
 | GNU make, Tcl 8.6, Python 3 | driving the flow |
 
@@ -91,26 +99,44 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: the
-specification and review table, the two Murphi models, the full RTL at
-`INFLIGHT_ENTRIES` = 5, the testbench (twelve runs, all passing, with 28 of
-30 drawn mutants caught and 19 of 20 in control logic), the constraints for
-both modes, and the flow through placement. `signoff run --early` passes on
-the placed database, and so does the floorplan check.
+The design is not signed off. RTL freeze is declared at the RTL of commit
+9842c2b, the last change under `rtl/`. From here on an RTL change needs a
+reason from a report, a review or a failing test. At freeze the synthesized
+standard cells take 10,677.62 um2 and the 24 macros 13,653.25 um2, so 52%
+utilization at 2:1 gives a core of 306.72 x 152.55 um and, with the 1.08 um
+margin, a die of 308.88 x 154.71 um (47,787 um2). The die area is a goal in
+`signoff/kenai_wcu.toml`.
+
+The flow runs to a global route. The clock tree clones every clock gate per
+cluster of at most 24 registers, so that most gated registers land within
+20 ps of the mean, and hold is repaired at both corners after the tree
+(runs/cts.rst). The global route leaves 6,365 overflows, almost all on M6
+across the macro row, where the request crossbar's lanes fan in both ports'
+data over the macros (runs/congestion.rst). The first detailed route stopped
+with DRT-0255 on SRAM pins that lay off the M4 tracks; the floorplan now puts
+every macro's pins on track, and the flow was started again from the
+floorplan (runs/route.rst). There is no routed database, GDS or whole
+`signoff run` yet.
 
 Open, in the order they will be taken:
 
-- The flow stops at placement, with the nine scan chains stitched and
-  shifted in simulation (`make check-scan`). A first clock tree and global
-  route (`make -f Makefile -f flow/route.mk cts grt`, runs/cts-grt-trial.rst)
-  showed unbalanced clock-gate branches (357 ps of skew) and 8,392 global-route
-  overflows on M6 across the macro row, so neither stage is part of the flow
-  yet. Detailed routing, the GDS and a whole `signoff run` are the next
-  milestone, so hold, clock skew, port-register skew, IR drop, DRC and LVS
-  have not been signed off.
+- Routing: the detailed route on the new floorplan, fill, the GDS and a whole
+  `signoff run` in both modes at the three corners, with every miss in
+  `signoff/pending`. `make signoff` runs all of it, and has not yet run to
+  the end.
+- Congestion: the global route overflows on M6 over the macro row. The
+  outline that 52% utilization gives has too little east-west room for the
+  crossbars at 76,240 cells. A north-band fence for the ports and crossbars
+  doubled the overflow.
+- Timing after global route: setup -114.7 ps at the slow corner and hold
+  -55.2 ps at the fast corner, not yet repaired on routed parasitics.
+- Clock tree: 79 of 507 gated register groups and the SRAM clock pins of
+  banks 6 and 7 are up to 114 ps late, where a sink found no free tree net
+  in reach; ungated registers spread over 60 ps. Hold repair added about
+  12,900 buffers, which brings the design to 101,000 instances, taps
+  included.
 - The design has 76,240 cells against the plan's estimate of about 50,000,
-  mostly in the two ports (runs/entries.rst). The outline follows the
-  synthesized area and is not frozen yet.
+  mostly in the two ports (runs/entries.rst).
 - Three mutants survive. Two change nothing that the specification bounds
   (a mirror update of the ring copies that still lands within its bound, and
   a redundant term in the flush unit's drain capture). The third makes the
@@ -125,5 +151,5 @@ Open, in the order they will be taken:
   interface). Urgent drains are not affected.
 - The SRAM macros have typical views only, so every timing figure is an
   estimate.
-- CI takes about 40 minutes on this machine, against an aim of 20. Placement
-  takes about 20 of them.
+- CI takes about 46 minutes on this machine, against an aim of 20.
+  Placement takes about 20 of them and mutants about 10.
