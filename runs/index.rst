@@ -144,3 +144,14 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - 101,000 (after CTS)
      - 27,939
      - `route.rst <route.rst>`_
+   * - route 2
+     - bc375b1
+     - global route
+     - -83.2 (global route)
+     - -3,535
+     - -38.8 (fast)
+     - 6,526
+     -
+     - 100,183 (after CTS)
+     - 27,876
+     - `route.rst <route.rst>`_

@@ -62,12 +62,67 @@ tag and mask macros into each other (MPL-0041).
 puts its signal pins on track, clear of the macro below it in its column:
 the data macros by 18 nm, and the column's four macros by 42, 74, 106 and
 138 nm from the bottom. After that every macro's pins lie on the M4 grid.
-The flow from the floorplan on was started again on that commit; its
-detailed route was not reached in this session.
+
+Flow on the new floorplan
+-------------------------
+
+The whole flow was run again on commit bc375b1 (THREADS=8). Its global-route
+database is the newest; its detailed route was not started in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (commit bc375b1)
+     - slow setup WNS / TNS (ps)
+     - slow hold
+     - fast hold
+     - other
+   * - placement, ideal clocks
+     - +3.99 / 0
+     -
+     -
+     - 84,646 cells with taps, 26,227 um2
+   * - clock tree, after repair
+     - -40.3 / -275
+     - +3.1
+     - -0.6 / -0.8
+     - 100,183 cells with taps, 27,876 um2
+   * - global route, five iterations
+     - -83.2 / -3,535
+     - -28.8 / -194
+     - -38.8 / -11,075
+     - 6,526 overflows, 5,861 on M6
+
+Stage times: placement 24.9 minutes, clock tree 16.3, global route 14.3.
+
+Detailed route on pins on track
+-------------------------------
+
+To learn what the router does once the pins are on track, the global-route
+database of the first route was given the same macro moves, its power grid
+was removed and built again by the grid definitions of ``flow/pdn.tcl``
+(``check_power_grid`` found both nets connected), and it was routed by
+``flow/droute.tcl`` with THREADS=11 and the iteration bound set to 1. That
+database is not one the committed flow makes, so the run only measures the
+router.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 78865.
+   [INFO DRT-0267] cpu time = 05:35:35, elapsed time = 00:33:58, memory = 17870.62 (MB), peak = 18736.17 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+Pin access took 8 minutes and gave no DRT-0419 warning, and the first
+iteration routed every net with no DRT-0255 in 34 minutes. With a bound of 1
+the router still started a second iteration, so ``-droute_end_iter N`` runs
+iterations 0 to N. The run was stopped there, before anything was written, to
+land the session. 78,865 violations after the first iteration is roughly
+what the 6,365 global-route overflows predict.
 
 Not done
 --------
 
-No routed database exists yet, so there is no fill, no GDS and no whole
-``signoff run``. Hold after global route (-55.2 ps fast) and setup
-(-114.7 ps slow) are still to be repaired on the routed database.
+No routed database exists, so there is no fill, no GDS and no whole
+``signoff run``. The logic checks of ``signoff`` were run on the clock-tree
+netlist of commit bc375b1 instead (``runs/signoff-logic.rst``). Timing after
+global route is still to be repaired on the routed database.

@@ -10,28 +10,28 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed database of commit f699fd5 (macros dark, standard
+The picture is the placed database of commit bc375b1 (macros dark, standard
 cells light, pins red).
 
 ## Targets and results
 
-Figures come from commit f699fd5 (RTL of 9842c2b, testbench, flow) unless
+Figures come from commit bc375b1 (RTL of 9842c2b, testbench, flow) unless
 the source names another. Timing rests on the SRAM macros' typical-only
 views, so it is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | worst setup slack +16.7 ps at placement with ideal clocks; -15.2 ps after the tree and repair; -114.7 ps after global route, not repaired | runs/congestion.rst, runs/cts.rst, runs/route.rst |
-| hold | met at every corner | met at the slow corner and -3.4 ps at the fast corner after the tree; -55.2 ps at the fast corner after global route | runs/cts.rst, runs/route.rst |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | worst setup slack +4.0 ps at placement with ideal clocks; -40.3 ps after the tree and repair; -83.2 ps after global route, not repaired | runs/route.rst |
+| hold | met at every corner | met at the slow corner and -0.6 ps at the fast corner after the tree; -38.8 ps at the fast corner after global route | runs/route.rst |
 | throughput, 4-beat full-mask lines | at least 2.0 beats per cycle | 2.000 | bench, `+test=workload` |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7 | bench, `+test=latency` |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, `+test=latency` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage` |
-| cells | about 50,000 (ceiling 100,000) | 76,240 after synthesis, 24 macros included; 101,000 after the tree with 6,979 taps | runs/entries.rst, runs/cts.rst |
-| starting utilization | 52% | 52.0% at the floorplan, 56% placed, 60% after the tree | runs/congestion.rst, runs/cts.rst |
+| cells | about 50,000 (ceiling 100,000) | 76,240 after synthesis, 24 macros included; 100,183 after the tree with 6,979 taps | runs/entries.rst, runs/route.rst |
+| starting utilization | 52% | 52.0% at the floorplan, 56% placed, 60% after the tree | floorplan and stage reports, runs/route.rst |
 | die area | 47,787 um2 at RTL freeze | 308.88 x 154.71 um | floorplan report |
 | SLVT share | at most 32% of cells | 0% (LVT only so far) | flow settings |
-| routing | no overflow, no DRC | 6,365 global-route overflows; detailed route not finished | runs/route.rst |
+| routing | no overflow, no DRC | 6,526 global-route overflows; detailed route not run on this commit | runs/route.rst |
 | static IR drop | at most 3% per rail | not run (no routed database yet) | |
 | signoff | SIGNOFF PASS | not signed off | see Status |
 
@@ -107,16 +107,20 @@ utilization at 2:1 gives a core of 306.72 x 152.55 um and, with the 1.08 um
 margin, a die of 308.88 x 154.71 um (47,787 um2). The die area is a goal in
 `signoff/kenai_wcu.toml`.
 
-The flow runs to a global route. The clock tree clones every clock gate per
-cluster of at most 24 registers, so that most gated registers land within
-20 ps of the mean, and hold is repaired at both corners after the tree
-(runs/cts.rst). The global route leaves 6,365 overflows, almost all on M6
-across the macro row, where the request crossbar's lanes fan in both ports'
-data over the macros (runs/congestion.rst). The first detailed route stopped
-with DRT-0255 on SRAM pins that lay off the M4 tracks; the floorplan now puts
-every macro's pins on track, and the flow was started again from the
-floorplan (runs/route.rst). There is no routed database, GDS or whole
-`signoff run` yet.
+The flow runs to a global route on committed files (commit bc375b1). The
+clock tree clones every clock gate per cluster of at most 24 registers, so
+that most gated registers land within 20 ps of the mean, and hold is
+repaired at both corners after the tree (runs/cts.rst). The global route
+leaves 6,526 overflows, almost all on M6 across the macro row, where the
+request crossbar's lanes fan in both ports' data over the macros
+(runs/congestion.rst). The first detailed route stopped with DRT-0255 on SRAM
+pins that lay off the M4 tracks; the floorplan now puts every macro's pins on
+track, and a trial route with the pins on track routed every net in its
+first iteration with 78,865 violations (runs/route.rst). There is no routed
+database, GDS or whole `signoff run` yet. On the clock-tree netlist, `signoff`
+passes placement, size, structure, grid, macros, crossings, equiv and gatesim,
+and fails rtl, where synthesis recoded a bank register
+(runs/signoff-logic.rst). The known misses stand in `signoff/pending`.
 
 Open, in the order they will be taken:
 
@@ -124,17 +128,21 @@ Open, in the order they will be taken:
   `signoff run` in both modes at the three corners, with every miss in
   `signoff/pending`. `make signoff` runs all of it, and has not yet run to
   the end.
+- Synthesis recodes the banks' `lookup_kind`, so `signoff`'s rtl check pairs
+  1,156 registers with no RTL partner. Synthesis without the FSM pass is the
+  planned fix, with the next whole flow run.
 - Congestion: the global route overflows on M6 over the macro row. The
   outline that 52% utilization gives has too little east-west room for the
   crossbars at 76,240 cells. A north-band fence for the ports and crossbars
   doubled the overflow.
-- Timing after global route: setup -114.7 ps at the slow corner and hold
-  -55.2 ps at the fast corner, not yet repaired on routed parasitics.
-- Clock tree: 79 of 507 gated register groups and the SRAM clock pins of
-  banks 6 and 7 are up to 114 ps late, where a sink found no free tree net
-  in reach; ungated registers spread over 60 ps. Hold repair added about
-  12,900 buffers, which brings the design to 101,000 instances, taps
-  included.
+- Timing after global route: setup -83.2 ps at the slow corner and hold
+  -38.8 ps at the fast corner, not yet repaired on routed parasitics.
+- Clock tree: in the tree of runs/cts.rst, 79 of 507 gated register groups
+  and the SRAM clock pins of banks 6 and 7 are up to 114 ps late, where a
+  sink found no free tree net in reach, and ungated registers spread over
+  60 ps. Hold repair added about 12,000 buffers, which brings the design to
+  100,183 instances with the 6,979 taps, close to the specification's
+  ceiling of 100,000 cells.
 - The design has 76,240 cells against the plan's estimate of about 50,000,
   mostly in the two ports (runs/entries.rst).
 - Three mutants survive. Two change nothing that the specification bounds
@@ -153,3 +161,8 @@ Open, in the order they will be taken:
   estimate.
 - CI takes about 46 minutes on this machine, against an aim of 20.
   Placement takes about 20 of them and mutants about 10.
+- Decap cells are placed after detailed routing (`flow/final.tcl`), which
+  the sign-off notes warn can break spacing to wires. It has not been
+  checked on a routed database.
+- The procedure that traces a clock to its source is repeated in
+  `flow/scan.tcl` and `scripts/check_floorplan.tcl`.
