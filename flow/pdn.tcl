@@ -32,7 +32,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+# two rows of cuts a stack: an array the full height of the M8 strap left M6 landing pads 1.5 um tall every
+# 2.7 um, which blocked 57% of the M6 tracks over the macros, the only horizontal signal layer there
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 pdngen
 check_power_grid -net VDD

@@ -10,7 +10,8 @@ foreach lib [concat $slow_libs $macro_libs] {
 # design
 read_verilog -sv {*}$::env(RTL_FILES)
 hierarchy -check -top $design
-synth -top $design
+# no FSM extraction: recoded state registers would not pair with the RTL's in the equivalence check
+synth -top $design -nofsm
 
 # register names follow the RTL
 yosys rename -wire
