@@ -1,12 +1,14 @@
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 GRT_INPUTS = flow/grt.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ROUTE_INPUTS = flow/droute.tcl $(FLOW_SETUP)
+ECO_INPUTS = flow/eco.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 
-.PHONY: cts grt route
+.PHONY: cts grt route eco
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 
 $(BUILD)/cts.md5: FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -17,6 +19,9 @@ $(BUILD)/grt.md5: FORCE
 $(BUILD)/route.md5: FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
+$(BUILD)/eco.md5: FORCE
+	$(call stamp,$(ECO_INPUTS))
+
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl > /dev/null
 
@@ -25,6 +30,10 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.md5
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/route.log flow/droute.tcl > /dev/null
+
+# timing repair on the routed and extracted database, and a route of the changed nets
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.md5
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > /dev/null
 
 FINAL_INPUTS = flow/final.tcl $(FLOW_SETUP)
 GDS_INPUTS = flow/gds.py $(FLOW_SETUP)
@@ -40,7 +49,7 @@ $(BUILD)/final.md5: FORCE
 $(BUILD)/gds.md5: FORCE
 	$(call stamp,$(GDS_INPUTS))
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.md5
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.md5

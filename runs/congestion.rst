@@ -108,15 +108,54 @@ no room for its own east-west wiring and the router detoured it over the
 macros. The fence was dropped, and the placement with spread pins and channel
 blockages is the one routed.
 
+Via stacks over the macros
+--------------------------
+
+Every global route so far had its overflow on M6 over the macro row. Over a
+macro, M2 and M4 are inside the macro's obstruction, so M6 is the only
+horizontal signal layer. The power grid of ``flow/pdn.tcl`` joins each
+macro's M5 straps to the M8 straps by via stacks (design review, R13), and
+each stack was a full cut array: the intersection of a 0.12 um M5 strap with
+a 1.6 um M8 strap. Read from the grid database of commit 08e9c3e's flow, the
+stacks left M6 landing pads 1.536 um tall on every M8 strap, one every
+2.7 um along it; with the M8 straps 2.7 um apart, 57% of the M6 tracks over
+each macro ran into a pad every 2.7 um and could carry no wire across the
+macro.
+
+``add_pdn_connect -max_rows 2`` now limits each stack to two rows of cuts.
+The pads are 0.132 um tall, two to three M6 tracks each. A stack carries
+about 30 uA (a data macro's 2.9 mA over some 90 stacks a net), so the extra
+resistance of fewer cuts is small against the drop budget; the drop is
+measured by ``signoff``'s ir check on the routed database.
+
+Both grids were placed from the same netlist (synthesis of commit 80bd1f6,
+THREADS=4) and given a short global route of the placed database, two
+congestion iterations at the stage's layer adjustment of 0.25:
+
+.. code-block:: text
+
+   full stacks
+   M6              788715        455864           57.80%             7 /  0 / 11025
+   Total          5556638       2134726           38.42%            18 / 11 / 12338
+
+   two cut rows
+   M6              814356        463336           56.90%             3 /  0 / 1177
+   Total          5582393       2126906           38.10%            13 / 11 / 2448
+
+The M6 capacity the router sees rose by 25,641 track segments, all over the
+macros, and the overflow on M6 fell by nine tenths.
+
 Outcome
 -------
 
-The outline that 52% utilization gives for 76,240 cells has too little
-east-west capacity for the crossbars. Horizontal demand is about half of the
-horizontal capacity over the whole die, but the macro row offers M6 alone,
-and the demand sits in the northern half. Vertical layers are lightly used
-(M7 6%). The routed run (``route.rst``) goes ahead with this placement, with
-the overflow left after eight congestion iterations, so that every other miss
-is found. The fix belongs to the floorplan or the RTL: an arrangement of the
-macros that leaves more east-west room, crossbar lanes placed above their
-banks, or fewer port cells.
+Until commit 80bd1f6 the outline that 52% utilization gives for 76,240
+cells seemed to have too little east-west capacity for the crossbars:
+horizontal demand is about half of the horizontal capacity over the whole
+die, but the macro row offers M6 alone, and the demand sits in the northern
+half. Most of the M6 shortage over the macros came from the power grid's
+via stacks, not from the crossbars. With two cut rows a stack, the stage's
+global route (five congestion iterations, clock-tree database of commit
+80bd1f6) leaves 1,122 overflows, 521 of them on M6, against 6,526 (5,861 on
+M6) on commit bc375b1; ``route.rst`` has the run. The crossbar lanes between
+the ports and the banks are still the densest wiring; lanes placed above
+their banks or fewer port cells would free more.
