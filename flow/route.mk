@@ -32,6 +32,7 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/route.log flow/droute.tcl > /dev/null
 
 # timing repair on the routed and extracted database, and a route of the changed nets
+# not yet ahead of fill: its first whole sign-off run is still to be made
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > /dev/null
 
@@ -49,7 +50,7 @@ $(BUILD)/final.md5: FORCE
 $(BUILD)/gds.md5: FORCE
 	$(call stamp,$(GDS_INPUTS))
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.md5
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.md5

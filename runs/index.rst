@@ -155,3 +155,25 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - 100,183 (after CTS)
      - 27,876
      - `route.rst <route.rst>`_
+   * - route 3, repair at global route
+     - 80bd1f6 with repair after the global route
+     - global route; repair stopped after 18 minutes
+     - -38.5 (global route)
+     - -1,274
+     - -31.2 (fast)
+     - 1,122
+     -
+     - 101,638 (after CTS)
+     - 27,972
+     - `route.rst <route.rst>`_
+   * - route 4
+     - 80bd1f6, fill and GDS on the routed database without the ECO stage
+     - GDS; whole ``signoff run``
+     - -122.3 (signoff)
+     - -24,600
+     - -43.9 (fast)
+     - 1,122
+     - 29
+     - 101,638 (after CTS)
+     - 27,972
+     - `route.rst <route.rst>`_

@@ -119,10 +119,85 @@ iterations 0 to N. The run was stopped there, before anything was written, to
 land the session. 78,865 violations after the first iteration is roughly
 what the 6,365 global-route overflows predict.
 
+Flow of commit 80bd1f6
+----------------------
+
+The macro grid's via stacks were cut to two rows of cuts
+(``congestion.rst``) and synthesis runs without the FSM pass. The whole flow
+was run again from synthesis (THREADS=4 to placement, 8 for the clock tree
+and global route, 12 for the detailed route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (commit 80bd1f6)
+     - slow setup WNS / TNS (ps)
+     - slow hold
+     - fast hold
+     - other
+   * - placement, ideal clocks
+     - +1.88 / 0
+     -
+     -
+     - 26,238 um2, 56%
+   * - clock tree, after repair
+     - -40.3 / -197
+     - -5.6 / -22
+     - -8.5 / -75
+     - 101,638 cells with taps, 27,972 um2, 60%
+   * - global route, five iterations
+     - -38.5 / -1,274
+     - -24.0 / -146
+     - -31.2 / -3,142
+     - 1,122 overflows, 521 on M6
+
+The worst setup paths after the tree run from ``pb_req_addr`` into the
+address compare of port B (``head_line``), and the worst hold paths after
+global route are scan shift paths into the return stations, where a gated
+branch's last net carries 47 ps at the fast corner.
+
+Repair after the global route was tried with ``global_route
+-start_incremental`` around ``repair_design`` and ``repair_timing``, as the
+stock flow does. After 18 minutes ``repair_design`` was still inside
+``FastRouteCore::mazeRouteMSMD``, called from ``updateDirtyRoutes`` for each
+buffer it placed, and the run was stopped. The global-route stage stays
+without repair, and timing is repaired on the routed database by the ECO
+stage (``flow/eco.tcl``).
+
+The detailed route of eight iterations took 108 minutes and 20.6 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 67632.
+   [INFO DRT-0199]   Number of violations = 15816.
+   [INFO DRT-0199]   Number of violations = 13711.
+   [INFO DRT-0199]   Number of violations = 1008.
+   [INFO DRT-0199]   Number of violations = 187.
+   [INFO DRT-0199]   Number of violations = 63.
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0199]   Number of violations = 29.
+   [INFO DRT-0199]   Number of violations = 29.
+   Total wire length = 1321357 um.
+   Total number of vias = 1383899.
+
+Every net is routed. Of the 29 markers left, 13 are metal spacing, 9 end-of-line
+keep-outs, 4 end-of-line spacing and 3 shorts, in the ports' logic and at
+bank 4's data macro pins.
+
+Fill, GDS and sign-off
+----------------------
+
+``flow/final.tcl`` placed 80,812 decap cells (15,848 um2) and 60,178 fillers
+on the routed database and found every supply pin connected, and
+``flow/gds.py`` streamed 242,628 instances in 44 s. The whole ``signoff
+run`` on that GDS is in ``signoff-route.rst``.
+
 Not done
 --------
 
-No routed database exists, so there is no fill, no GDS and no whole
-``signoff run``. The logic checks of ``signoff`` were run on the clock-tree
-netlist of commit bc375b1 instead (``runs/signoff-logic.rst``). Timing after
-global route is still to be repaired on the routed database.
+The ECO stage (``flow/eco.tcl``: extraction, ``repair_design``, setup and
+hold repair, a delay on the ring reset, and a route of the changed nets) is
+not yet in the chain ahead of fill, since no whole sign-off run has been
+made on its result. Its first trial on this database read setup -122.3 ps and
+fast hold -43.9 ps from its own extraction, and -70.5 ps and +5.0 ps after
+repair on estimates for the changed nets.

@@ -74,3 +74,43 @@ all twelve runs from three random starts and from all ones, the scan shift
 of the core-reset run included. Shift mode was not searched for crossings.
 These results stand for the netlist before detailed routing and fill; the
 whole run on the final database is still to be made.
+
+Synthesis without the FSM pass
+------------------------------
+
+Commit 80bd1f6 synthesizes with ``synth -nofsm``. The rtl check, run on its
+placed database through a copy of the configuration, then left far fewer
+points:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 656 s
+           fail registers: 116 of 16499 registers' next states differ from the RTL: u_port_a.cmd_addr_q[0], ...
+           fail macros: 32 of 2696 macro inputs differ from the RTL: u_bank7.u_tag_ram.u_tag/wd_in[18], ...
+           note: 18 registers of the RTL have no partner: u_bank7.lookup_fresh[19], u_bank7.lookup_fresh[18], ...
+           note: 56 registers of the final netlist have no partner: u_port_a.beat_index_q[0], ...
+
+Adding ``opt -full`` after ``synth`` changed nothing (116 and 32 on the
+floorplan database). Experiments in a separate build, not in the flow, found
+two causes:
+
+- ``opt_dff`` turns flops without a reset that only ever load a one into
+  constants, since their start value is undefined (``lookup_fresh[19:18]`` in
+  every bank, ``slot_beat[15:13]`` in both ports). The check starts every such
+  flop at zero, so the registers and macro inputs that read them differ.
+  ``zinit -all`` after ``proc`` in ``flow/synth.tcl`` keeps them as flops
+  (12 more). With it, 64 registers still differed and no macro input did.
+- ``opt_merge`` merges flops with the same next state after the flops are
+  split into bits, for example ``cmd_entry_onehot[4]`` of each port into
+  ``cmd_entry_q[2]``. The check pairs most merged flops again, but not that
+  one, and the 64 points are that port's command register and entry header.
+  A ``keep`` on every flop passed the check, but with 236 more flops the die
+  grows to 309.744 x 154.71 um, past the die-area goal.
+
+The 56 netlist registers without a partner are the ports' beat index and the
+crossbar lanes' beat fields, which the banks never read. The flattened RTL
+read drops them and the hierarchical synthesis keeps them. They reach no
+output and the check counts none of them as failing.
+
+Neither change is in the flow yet, since each reruns the whole flow. A
+``keep`` on the two merged command flops alone is the next step to try.

@@ -10,30 +10,32 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed database of commit bc375b1 (macros dark, standard
+The picture is the placed database of commit 80bd1f6 (macros dark, standard
 cells light, pins red).
 
 ## Targets and results
 
-Figures come from commit bc375b1 (RTL of 9842c2b, testbench, flow) unless
-the source names another. Timing rests on the SRAM macros' typical-only
-views, so it is an estimate.
+Figures come from the whole `signoff run` on the routed GDS that the flow of
+commit 80bd1f6 builds (runs/signoff-route.rst), unless the source names
+another. Timing and power rest on the SRAM macros' typical-only views, so
+they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | worst setup slack +4.0 ps at placement with ideal clocks; -40.3 ps after the tree and repair; -83.2 ps after global route, not repaired | runs/route.rst |
-| hold | met at every corner | met at the slow corner and -0.6 ps at the fast corner after the tree; -38.8 ps at the fast corner after global route | runs/route.rst |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack -122.3 ps at SS, +97.2 ps at TT, +186.3 ps at FF | runs/signoff-route.rst |
+| hold | met at every corner | -18.7 ps at SS, -27.2 ps at TT, -43.9 ps at FF; removal -52.8 ps in shift mode | runs/signoff-route.rst |
 | throughput, 4-beat full-mask lines | at least 2.0 beats per cycle | 2.000 | bench, `+test=workload` |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7 | bench, `+test=latency` |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, `+test=latency` |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage` |
-| cells | about 50,000 (ceiling 100,000) | 76,240 after synthesis, 24 macros included; 100,183 after the tree with 6,979 taps | runs/entries.rst, runs/route.rst |
-| starting utilization | 52% | 52.0% at the floorplan, 56% placed, 60% after the tree | floorplan and stage reports, runs/route.rst |
-| die area | 47,787 um2 at RTL freeze | 308.88 x 154.71 um | floorplan report |
+| cells | about 50,000 (ceiling 100,000) | 76,631 after synthesis, 24 macros included; 101,638 after the tree with taps; 94,635 placed cells without taps, fill and decap | runs/route.rst, runs/signoff-route.rst |
+| starting utilization | 52% | 52.0% at the floorplan, 56% placed, 59.7% routed | floorplan report, runs/signoff-route.rst |
+| die area | 47,787 um2 at RTL freeze | 47,845 um2 | runs/signoff-route.rst |
 | SLVT share | at most 32% of cells | 0% (LVT only so far) | flow settings |
-| routing | no overflow, no DRC | 6,526 global-route overflows; detailed route not run on this commit | runs/route.rst |
-| static IR drop | at most 3% per rail | not run (no routed database yet) | |
-| signoff | SIGNOFF PASS | not signed off | see Status |
+| routing | no overflow, no DRC | 1,122 global-route overflows; 29 router markers, 3 of them shorts; 2 DRC markers | runs/route.rst |
+| static IR drop | at most 3% per rail | 3.78% VDD, 3.09% VSS | runs/signoff-route.rst |
+| power | | 132.7 mW, 105.2 of it in the macros | runs/signoff-route.rst |
+| signoff | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed, 10 failed | runs/signoff-route.rst |
 
 ## Use
 
@@ -50,7 +52,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
-| `make cts`, `grt`, `route`, `final`, `gds` | clock tree, global route with repair, detailed route, fill, and the GDS stream with its checks |
+| `make cts`, `grt`, `route`, `final`, `gds` | clock tree with repair, global route, detailed route, fill and decap, and the GDS stream with its checks |
+| `make eco` | timing repair on the extracted routed database and a route of the changed nets; not yet ahead of `final` |
 | `make signoff` | rebuilds everything to the GDS, then runs the whole `signoff run` and the own checks on the final database (outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan rules |
 | `make check-scan`, `check-scan-final` | shifts a pattern through every scan chain of the placed or final netlist in Icarus |
@@ -102,48 +105,44 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 The design is not signed off. RTL freeze is declared at the RTL of commit
 9842c2b, the last change under `rtl/`. From here on an RTL change needs a
 reason from a report, a review or a failing test. At freeze the synthesized
-standard cells take 10,677.62 um2 and the 24 macros 13,653.25 um2, so 52%
+standard cells took 10,677.62 um2 and the 24 macros 13,653.25 um2, so 52%
 utilization at 2:1 gives a core of 306.72 x 152.55 um and, with the 1.08 um
 margin, a die of 308.88 x 154.71 um (47,787 um2). The die area is a goal in
 `signoff/kenai_wcu.toml`.
 
-The flow runs to a global route on committed files (commit bc375b1). The
-clock tree clones every clock gate per cluster of at most 24 registers, so
-that most gated registers land within 20 ps of the mean, and hold is
-repaired at both corners after the tree (runs/cts.rst). The global route
-leaves 6,526 overflows, almost all on M6 across the macro row, where the
-request crossbar's lanes fan in both ports' data over the macros
-(runs/congestion.rst). The first detailed route stopped with DRT-0255 on SRAM
-pins that lay off the M4 tracks; the floorplan now puts every macro's pins on
-track, and a trial route with the pins on track routed every net in its
-first iteration with 78,865 violations (runs/route.rst). There is no routed
-database, GDS or whole `signoff run` yet. On the clock-tree netlist, `signoff`
-passes placement, size, structure, grid, macros, crossings, equiv and gatesim,
-and fails rtl, where synthesis recoded a bank register
-(runs/signoff-logic.rst). The known misses stand in `signoff/pending`.
+The flow runs on committed files from synthesis to a routed, filled GDS
+(commit 80bd1f6 for the stages up to the detailed route). The global route
+leaves 1,122 overflows, since the power grid's via stacks over the macros no
+longer block most of the M6 tracks there (runs/congestion.rst), and eight
+iterations of detailed routing end with 29 markers (runs/route.rst). A whole
+`signoff run` has been made on that GDS in both modes at the three corners
+(runs/signoff-route.rst). Its misses stand in `signoff/pending`.
 
 Open, in the order they will be taken:
 
-- Routing: the detailed route on the new floorplan, fill, the GDS and a whole
-  `signoff run` in both modes at the three corners, with every miss in
-  `signoff/pending`. `make signoff` runs all of it, and has not yet run to
-  the end.
-- Synthesis recodes the banks' `lookup_kind`, so `signoff`'s rtl check pairs
-  1,156 registers with no RTL partner. Synthesis without the FSM pass is the
-  planned fix, with the next whole flow run.
-- Congestion: the global route overflows on M6 over the macro row. The
-  outline that 52% utilization gives has too little east-west room for the
-  crossbars at 76,240 cells. A north-band fence for the ports and crossbars
-  doubled the overflow.
-- Timing after global route: setup -83.2 ps at the slow corner and hold
-  -38.8 ps at the fast corner, not yet repaired on routed parasitics.
-- Clock tree: in the tree of runs/cts.rst, 79 of 507 gated register groups
-  and the SRAM clock pins of banks 6 and 7 are up to 114 ps late, where a
-  sink found no free tree net in reach, and ungated registers spread over
-  60 ps. Hold repair added about 12,000 buffers, which brings the design to
-  100,183 instances with the 6,979 taps, close to the specification's
-  ceiling of 100,000 cells.
-- The design has 76,240 cells against the plan's estimate of about 50,000,
+- Timing on the routed database: the ECO stage (`make eco`) repairs design
+  rules, setup and hold on extracted parasitics and delays the ring reset
+  for shift-mode removal. It is not yet ahead of fill, since no whole
+  sign-off run has been made on its result.
+- Clock tree: gate clones whose registers sit in both the north and the
+  south band get leaf nets that span the die, with clock slew up to 252 ps.
+  The clusters should be cut where the registers' y positions jump.
+- Static drop: 3.78% on VDD at the tag macros. The macro grid's via stacks
+  have two rows of cuts, to keep M6 open over the macros, and carry about
+  1.1 mA each.
+- The outline: the floorplan sizes the core from the synthesized area, so
+  synthesis without the FSM pass grew the die by 57 um2 past the goal. The
+  floorplan should take the outline fixed at RTL freeze.
+- Routing: 29 router markers, 3 of them shorts, at the data macro pins of
+  banks 2 to 4 and in the ports.
+- `signoff`'s rtl check pairs 116 registers and 32 macro inputs with no
+  equal partner, from flops that synthesis folds into constants or merges
+  (runs/signoff-logic.rst). `zinit -all` in synthesis cleared the macro
+  inputs in a separate build; a keep on the merged command flops is the next
+  step.
+- `runs/signoff.csv` has not been recorded: the whole run went through a
+  copy of the configuration.
+- The design has 76,631 cells against the plan's estimate of about 50,000,
   mostly in the two ports (runs/entries.rst).
 - Three mutants survive. Two change nothing that the specification bounds
   (a mirror update of the ring copies that still lands within its bound, and
@@ -157,12 +156,9 @@ Open, in the order they will be taken:
 - Ordinary drains wait for an idle bank cycle, so a bank that is busy every
   cycle drains nothing until traffic pauses (doc/interface.rst, Flush
   interface). Urgent drains are not affected.
-- The SRAM macros have typical views only, so every timing figure is an
-  estimate.
-- CI takes about 46 minutes on this machine, against an aim of 20.
-  Placement takes about 20 of them and mutants about 10.
-- Decap cells are placed after detailed routing (`flow/final.tcl`), which
-  the sign-off notes warn can break spacing to wires. It has not been
-  checked on a routed database.
+- The SRAM macros have typical views only, so every timing and power figure
+  is an estimate.
+- CI takes about 50 minutes on this machine, against an aim of 20.
+  Placement takes about 20 of them and mutants about 12.
 - The procedure that traces a clock to its source is repeated in
   `flow/scan.tcl` and `scripts/check_floorplan.tcl`.
