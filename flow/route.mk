@@ -32,7 +32,7 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/route.log flow/droute.tcl > /dev/null
 
 # timing repair on the routed and extracted database, and a route of the changed nets
-# not yet ahead of fill: its first whole sign-off run is still to be made
+# not ahead of fill: its detailed route has stopped with a segmentation fault
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > /dev/null
 

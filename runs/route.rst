@@ -195,9 +195,30 @@ run`` on that GDS is in ``signoff-route.rst``.
 Not done
 --------
 
-The ECO stage (``flow/eco.tcl``: extraction, ``repair_design``, setup and
-hold repair, a delay on the ring reset, and a route of the changed nets) is
-not yet in the chain ahead of fill, since no whole sign-off run has been
-made on its result. Its first trial on this database read setup -122.3 ps and
-fast hold -43.9 ps from its own extraction, and -70.5 ps and +5.0 ps after
-repair on estimates for the changed nets.
+The ECO stage (``flow/eco.tcl``) is not in the chain ahead of fill. On this
+routed database it extracted the wires with the platform's rules, then
+repaired design rules, setup and hold on those parasitics, with estimates
+for the nets it changed, and put six buffers ahead of the ring reset
+synchronizers (THREADS=10):
+
+.. code-block:: text
+
+   routed, extracted
+     slow max  wns  -122.26  tns  -24405.79
+     fast min  wns   -43.89  tns   -5343.19
+   after design repair
+     slow max  wns  -108.27  tns  -22479.87
+   after setup repair
+     slow max  wns   -70.47  tns    -691.06
+   after hold repair
+     slow min  wns     5.77  tns       0.00
+     fast min  wns     5.00  tns       0.00
+   3183 cells added or resized
+   6067 nets to route again, 2979 of them with wires left by the repair
+
+The detailed route of the changed nets then stopped with a segmentation
+fault (make: Error 139) after pin access, about 45 minutes into the stage,
+and no database was written. The log ends in the router's guide setup, since
+the crash cut its buffer. A first trial, before ``repair_design`` was added,
+found no wire on any changed net and was stopped in its detailed route to
+make room for the second. The cause of the crash is not known yet.

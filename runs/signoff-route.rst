@@ -99,6 +99,22 @@ FSM pass gives a slightly larger netlist (76,631 cells against 76,240), so
 the outline grew by 57 um2. The floorplan should take the outline fixed at
 RTL freeze.
 
+Own checks
+----------
+
+The project's own checks ran on the same final database, by their make
+rules' commands with ``BUILD`` set to its build:
+
+.. code-block:: text
+
+   PASS slvt_share: 0.00% of 94635 cells, at most 32.0%
+   PASS chain 0 clk: length 2022, 258 bits compared at scan_out[0], 0 wrong
+   ...
+   PASS chain 8 ring_clk: length 124, 2156 bits compared at scan_out[8], 0 wrong
+
+``make check-xprop`` passed, and ``make check-floorplan`` passed on the
+placed database of commit 8bb151b in the CI rehearsal of that commit.
+
 Not run
 -------
 

@@ -53,7 +53,7 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
 | `make cts`, `grt`, `route`, `final`, `gds` | clock tree with repair, global route, detailed route, fill and decap, and the GDS stream with its checks |
-| `make eco` | timing repair on the extracted routed database and a route of the changed nets; not yet ahead of `final` |
+| `make eco` | timing repair on the extracted routed database and a route of the changed nets; not ahead of `final`, since its route crashes |
 | `make signoff` | rebuilds everything to the GDS, then runs the whole `signoff run` and the own checks on the final database (outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan rules |
 | `make check-scan`, `check-scan-final` | shifts a pattern through every scan chain of the placed or final netlist in Icarus |
@@ -122,8 +122,9 @@ Open, in the order they will be taken:
 
 - Timing on the routed database: the ECO stage (`make eco`) repairs design
   rules, setup and hold on extracted parasitics and delays the ring reset
-  for shift-mode removal. It is not yet ahead of fill, since no whole
-  sign-off run has been made on its result.
+  for shift-mode removal. Its repair reached -70.5 ps of setup and met hold
+  on estimates, but the detailed route of the changed nets then stopped with
+  a segmentation fault (runs/route.rst), so it is not ahead of fill.
 - Clock tree: gate clones whose registers sit in both the north and the
   south band get leaf nets that span the die, with clock slew up to 252 ps.
   The clusters should be cut where the registers' y positions jump.
