@@ -178,7 +178,7 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - 27,972
      - `route.rst <route.rst>`_
    * - ECO 1
-     - 8bb151b's ECO stage with repair_design and the ring reset delay, on route 4
+     - c073484 (ECO stage with repair_design and the ring reset delay) on route 4
      - ECO repair; its detailed route stopped with a segmentation fault
      - -70.5 (estimate after repair)
      - -691
