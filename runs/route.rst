@@ -221,4 +221,23 @@ fault (make: Error 139) after pin access, about 45 minutes into the stage,
 and no database was written. The log ends in the router's guide setup, since
 the crash cut its buffer. A first trial, before ``repair_design`` was added,
 found no wire on any changed net and was stopped in its detailed route to
-make room for the second. The cause of the crash is not known yet.
+make room for the second. A rerun under gdb (THREADS=12) repeated the repair exactly and reached the
+first routing iteration, which then counted far more markers than the whole
+first route did:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 20% with 0 violations.
+       Completing 30% with 2412667 violations.
+       Completing 50% with 2412667 violations.
+   Warning: marker bloat 4x width but could not find two grids to add marker cost
+     marker -- src: drain_ret_mask\[0\]
+       bbox = ( 144.36, 145.656 ) - ( 144.378, 145.692 ) on Layer M2
+
+It was stopped there to land the session, before the crash recurred. Over
+two million markers from 6,067 rerouted nets point at the repaired placement
+or the kept wires rather than at the new nets. The next trial routes the ECO
+with every signal wire destroyed and the guides kept, which the sign-off notes
+report routed clean on another block, and checks the ECO's legalization for
+moved cells that were meant to stay locked.
