@@ -8,7 +8,9 @@ without the ECO stage. ``signoff run`` made every check on it, in both modes
 at the three corners, through a copy of ``signoff/kenai_wcu.toml`` whose
 files named that build (``-j 6``, 66 minutes). The flow's final stage now
 reads the routed database, so the GDS is the one that ``make gds`` builds
-from committed files.
+from committed files. ``make gds`` on commit 55d356f, in the build that holds
+the routed database, wrote a ``final.def`` whose COMPONENTS and NETS sections
+are identical to those of the database that was signed off.
 
 .. code-block:: text
 
