@@ -176,7 +176,7 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - 29
      - 101,638 (after CTS)
      - 27,972
-     - `route.rst <route.rst>`_
+     - `signoff-route.rst <signoff-route.rst>`_, `route.rst <route.rst>`_
    * - ECO 1
      - c073484 (ECO stage with repair_design and the ring reset delay) on route 4
      - ECO repair; its detailed route stopped with a segmentation fault
@@ -188,3 +188,36 @@ area. The layout picture of the newest run is ``runs/place.png``.
      -
      -
      - `route.rst <route.rst>`_
+   * - logic checks
+     - bc375b1 (global-route netlist)
+     - ``signoff --only`` logic and layout checks; rtl fails
+     -
+     -
+     -
+     -
+     -
+     - 76,240
+     -
+     - `signoff-logic.rst <signoff-logic.rst>`_
+   * - grid stacks
+     - 80bd1f6 against the grid of 08e9c3e, same netlist
+     - placement, short global route of each grid
+     -
+     -
+     -
+     - 2,448 against 12,338
+     -
+     - 76,631
+     - 26,238
+     - `congestion.rst <congestion.rst>`_
+   * - rtl pairing
+     - 80bd1f6 synthesis, with opt -full, zinit -all or keep on flops in separate builds
+     - floorplan; ``signoff --only rtl``
+     -
+     -
+     -
+     -
+     -
+     - 76,631
+     -
+     - `signoff-logic.rst <signoff-logic.rst>`_
