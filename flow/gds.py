@@ -46,17 +46,86 @@ for path in [in_def] + lef_files + gds_files:
     if not os.path.isfile(path):
         sys.exit("[ERROR] missing input " + path)
 
+# wire ends with their own extension
+# the DEF reader takes only the first and last extension of a path of more than two points, and folds a short end
+# segment into the segment before it, which drops the half-width extension past the inner point. Such an end
+# segment is written as a path of its own, as the database holds it
+routing_layers = set()
+via_layers = {}
+for lef in setting("tech_lef"):
+    with open(lef) as stream:
+        tech = stream.read()
+    routing_layers.update(re.findall(r"^\s*LAYER\s+(\S+)\s+TYPE\s+ROUTING\b", tech, re.M))
+    for name, body in re.findall(r"^\s*VIA\s+(\S+).*?$(.*?)^\s*END\s+\1\b", tech, re.M | re.S):
+        via_layers[name] = re.findall(r"^\s*LAYER\s+(\S+)", body, re.M)
+
+with open(in_def) as stream:
+    text = stream.read()
+for line in re.search(r"^VIAS .*?^END VIAS", text, re.S | re.M).group(0).splitlines()[1:-1]:
+    words = line.split()
+    via_layers[words[1]] = words
+via_layers = {name: [layer for layer in dict.fromkeys(words) if layer in routing_layers]
+              for name, words in via_layers.items()}
+
+
+def split_extended_ends(net):
+    tokens = re.findall(r"\([^()]*\)|[^\s()]+", net)
+    output = []
+    layer = None
+    path = []
+    x = y = None
+    for index, token in enumerate(tokens):
+        values = token[1:-1].split() if token.startswith("(") else []
+        if layer is None or not values or not re.fullmatch(r"-?\d+|\*", values[0]):
+            if token in via_layers and layer in via_layers[token]:
+                layer = [other for other in via_layers[token] if other != layer][0]
+                path = path[-1:]
+            elif token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+                layer = tokens[index + 1]
+                path = []
+            elif token in ("+", ";"):
+                layer = None
+            output.append(token)
+            continue
+        x = x if values[0] == "*" else values[0]
+        y = y if values[1] == "*" else values[1]
+        last = index + 1 == len(tokens) or not tokens[index + 1].startswith("(")
+        if len(values) > 2 and last and len(path) > 1:
+            output.append("NEW %s ( %s %s )" % (layer, path[-1][0], path[-1][1]))
+            path = path[-1:]
+        output.append(token)
+        path.append((x, y))
+        if len(path) == 2 and not last and re.fullmatch(r"\(\s*\S+\s+\S+\s+\S+\s*\)", output[-2]):
+            output.append("NEW %s ( %s %s )" % (layer, x, y))
+            path = path[-1:]
+    return " ".join(output)
+
+
+stream_def = os.path.join(os.path.dirname(out_gds), os.path.basename(in_def).replace(".def", ".stream.def"))
+nets = re.search(r"^NETS .*?^END NETS", text, re.S | re.M)
+statements = re.split(r"(?m)^(?=\s*- )", nets.group(0))
+split = 0
+for index, statement in enumerate(statements):
+    if re.search(r"\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)\s+-?\d+\s*\)", statement):
+        rewritten = split_extended_ends(statement)
+        if rewritten.count(" NEW ") > statement.count(" NEW "):
+            statements[index] = rewritten + "\n"
+            split += rewritten.count(" NEW ") - statement.count(" NEW ")
+with open(stream_def, "w") as stream:
+    stream.write(text[:nets.start()] + "".join(statements) + text[nets.end():])
+print("[INFO] %d wire ends with their own extension written as separate paths" % split)
+
 # klayout technology
 # the .lyt names its LEF files relative to the folder of the DEF it reads, so it is written for this DEF on every run
 tech_template = os.path.join(platform_dir, "KLayout", "asap7.lyt")
 tech_file = os.path.join(os.path.dirname(out_gds), "klayout.lyt")
-generate_klayout_tech(tech_template, tech_file, lef_files, os.path.dirname(os.path.abspath(in_def)), [], True)
+generate_klayout_tech(tech_template, tech_file, lef_files, os.path.dirname(os.path.abspath(stream_def)), [], True)
 
 # merge
 # the fakeram and fakeregfile abstracts have no layout in the kit, so their cells stay empty
 start = time.time()
 partial = re.sub(r"\.gds$", "", out_gds) + ".partial.gds"
-errors = merge_gds(pya, tech_file, "", in_def, design, " ".join(gds_files), "", partial, allow_empty)
+errors = merge_gds(pya, tech_file, "", stream_def, design, " ".join(gds_files), "", partial, allow_empty)
 
 # stream checks
 # a via that the reader can't resolve, such as a LEF via when a LEF is not found, is dropped with a warning only
@@ -78,8 +147,6 @@ for name, number, datatype in re.findall(r"'(V[1-9]) : (\d+)/(\d+)'", open(tech_
     if index is not None:
         cut_layers[name] = index
 
-with open(in_def) as stream:
-    text = stream.read()
 components = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
 used_vias = set()
 for section in re.findall(r"^(?:SPECIAL)?NETS .*?^END (?:SPECIAL)?NETS", text, re.S | re.M):
