@@ -132,6 +132,39 @@ detailed_placement
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# trunk into the north band
+# the builder roots both trees at the sinks' centre, in the macro row, and its first split then runs across the
+# middle macro, where M6 is full: routed, that net took 247 um for pins 71 um apart and 136 ps at FF. The root
+# chain and the first split are moved north of the macro row at the same x, where the wires run straight
+set macro_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+    }
+}
+set trunk_y [expr {$macro_top + [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]}]
+set trunk {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set name [$inst getName]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(delaybuf_\d+_clk|clkbuf_regs_0_clk|clkbuf_[01]_.*clk(_regs)?)$} $name]} continue
+        lappend trunk $inst
+        lappend pending [[$inst findITerm Y] getNet]
+    }
+}
+foreach inst $trunk {
+    lassign [$inst getLocation] x y
+    if {$y < $trunk_y} {
+        $inst setLocation $x $trunk_y
+    }
+}
+note "[llength $trunk] trunk buffers at or above y [ord::dbu_to_microns $trunk_y]: [lmap inst $trunk {$inst getName}]"
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -197,9 +230,10 @@ set mean [average [dict get $register_times ""]]
 set mean_fast [average [dict get $register_times_fast ""]]
 note [format "ungated register mean latency at slow %.1f ps, at fast %.1f ps" $mean $mean_fast]
 
+# the trunk takes no sink, since a far sink hung there drags its wire back into the macro row
 set taps {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
+    if {![string match clkbuf* [$inst getName]] || $inst in $trunk} continue
     set net [[$inst findITerm Y] getNet]
     if {[gate_of $net] ne ""} continue
     set pin [sta_pin [$inst findITerm Y]]
@@ -245,10 +279,10 @@ foreach {term net_name} $sram_clock_pins {
 note "[dict size $sinks] clock gates and macros to hang on [dict size $taps] tree nets"
 
 # a far tap drags a long wire onto its net and delays every register below it, so each um beyond the reach costs
-# as much as a ps of error; one sink a tap left most gates on poor taps in the first trial, three barely load a
-# leaf net
+# as much as a ps of error. With three sinks a tap the early taps ran out, and gates that needed them spread
+# -65 to +67 ps; six gave -54 to +47
 set tap_reach 25
-set tap_sinks 3
+set tap_sinks 6
 # a tap is judged at both corners: the tree's branches differ in their mix of wire and cell delay, and a gate
 # matched at the slow corner alone came 100 ps off its neighbours at the fast one
 proc hang {name required} {

@@ -41,6 +41,32 @@ if {$overflow eq ""} {
     error "no overflow total in $report"
 }
 note "global route overflow $overflow"
+foreach command {
+    {report_clock_skew -setup -scenes slow}
+    {report_clock_skew -hold -scenes fast}
+} {
+    tee -append -file $report $command
+}
+
+# clock cells stay where the tree put them
+# legalization after each repair may otherwise shift a tree buffer, and its net is then rerouted through the
+# crowded macro row
+set clock_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend clock_cells $inst
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+note "[llength $clock_cells] clock cells held in place"
+
+# design repair again after setup repair, with margins
+# the return crossbar's long nets across the macro row kept 0.65 ns of slew after the first repair, and the
+# routed wires add to it
 if {$overflow == 0} {
     repair_design -max_utilization [expr {int($max_utilization * 100)}]
     global_route -start_incremental
@@ -48,11 +74,30 @@ if {$overflow == 0} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization [expr {int($max_utilization * 100)}]
+    repair_design -slew_margin 20 -cap_margin 20 -max_utilization [expr {int($max_utilization * 100)}]
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
     report_slack "after repair"
+
+    # hold, only where a few buffers will do
+    # each hold buffer reroutes its nets, which is affordable for small misses only
+    set hold_floor -50.0
+    if {[sta::worst_slack -scene fast -min] > $hold_floor && [sta::worst_slack -scene slow -min] > $hold_floor} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization [expr {int($max_utilization * 100)}]
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        report_slack "after hold repair"
+    } else {
+        note "hold below $hold_floor ps, not repaired at global route"
+    }
+}
+foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
 }
 global_connect
 
