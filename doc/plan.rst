@@ -407,6 +407,12 @@ period, which ``make check-clock-final`` measures on the routed database
 together with the insertion delay. The port registers are hung near the
 mean arrival, since the port budgets count from it.
 
+The tree's root buffers and its first split stand in the north band, on the
+macro row's upper edge, below the clock pin. Rooted at the centre of its
+sinks, inside the macro row, the first split crossed the middle macro on M6,
+which the crossbars fill, and the routed net was three times its length.
+No gate or macro is hung on those trunk nets.
+
 A clone's enable is checked at the clone's clock pin, which the tree reaches
 earlier than the registers behind it by the clone's own delay and its short
 subtree, about 40 ps at SS. A path into a clone enable therefore has about
