@@ -214,22 +214,41 @@ foreach layer [concat $signal_layers $clock_layers $pin_layers_pass $pin_layer_v
         lappend high $layer
     }
 }
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set segments 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-                lappend high [$net getName]
-                break
+    if {$wire eq "NULL"} continue
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set above 0
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            if {[[$path_shape cget -shape] isVia]} continue
+            incr segments
+            if {[[$path_shape cget -layer] getRoutingLevel] > $top_signal} {
+                set above 1
             }
         }
     }
+    if {$above} {
+        lappend high [$net getName]
+    }
+}
+if {$stage eq "final" && !$segments} {
+    rule routing_layers 0 "no routed wire segment read from $build/$stage.odb"
 }
 rule routing_layers [expr {![llength $high]}] \
     [expr {[llength $high] ? "above M7: [lrange $high 0 4]" : "signals $signal_layers, clocks $clock_layers, pins at most M7"}]
 
 # scan readiness
+# repair may size a scan flop up or swap it to SLVT
+proc is_scan_flop {master} {
+    set family [regsub {x[0-9p]+_ASAP7_75t_L$} $::scan_flop {}]
+    return [regexp "^${family}x\[0-9p\]+_ASAP7_75t_S?L\$" $master]
+}
 set flops 0
 set scan_flops 0
 set kept {}
@@ -238,7 +257,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} continue
     incr flops
-    if {$master eq $scan_flop} {
+    if {[is_scan_flop $master]} {
         incr scan_flops
         continue
     }
@@ -272,7 +291,7 @@ while {[llength $frontier]} {
         if {![$term isInputSignal]} continue
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
-        if {$master eq $scan_flop && [[$term getMTerm] getName] eq "SE"} {
+        if {[is_scan_flop $master] && [[$term getMTerm] getName] eq "SE"} {
             incr reached
         } elseif {[regexp {^(BUF|HB)} $master]} {
             foreach out [$inst getITerms] {
@@ -323,7 +342,7 @@ proc scan_loads {net scan_flop} {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
-            if {$master eq $scan_flop && [[$term getMTerm] getName] eq "SI"} {
+            if {[is_scan_flop $master] && [[$term getMTerm] getName] eq "SI"} {
                 lappend loads $inst
             } elseif {[regexp {^(BUF|HB)} $master]} {
                 lappend frontier [[$inst findITerm Y] getNet]
