@@ -93,4 +93,15 @@ foreach command {
     tee -append -file $report $command
 }
 
-write_db $build/eco.odb
+# the swaps go onto a fresh copy of the routed database
+# extract_parasitics drops the router's patches from the database it runs on (184,179 patch rectangles in the
+# trunk run), and without them the GDS broke via enclosure and corner spacing rules by the tens of thousands
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq [dict get $masters [$inst getName]]} continue
+    [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+}
+odb::write_db $routed $build/eco.odb
