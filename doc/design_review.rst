@@ -123,14 +123,17 @@ Findings of the plan's review
        return traffic (runs, congestion across the macro row). With two cut
        rows a stack over the data macros, the closure run's global route
        ends with no overflow after 11 congestion iterations (runs, closure
-       run), which settles the case at global route.
+       run), which settles the case at global route. The trunk run's route
+       of the same placement also ends with no overflow, and its detailed
+       route with no marker (runs, trunk run).
    * - R13
      - A data macro's current through 42 um of M5 drops 29 mV alone, above
        the 21 mV budget.
      - serious
      - M5 straps over each macro are tied to M8 by via stacks, and each bump
        is modelled as a 16 um pad.
-     - ``signoff`` ir in the full run, not yet run
+     - ``signoff`` ir: 1.59% on VDD and 1.76% on VSS in the closure run,
+       passed again in the trunk run (runs, closure run and trunk run)
 
 Second review
 -------------

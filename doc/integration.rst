@@ -101,43 +101,42 @@ partners outside are clocked together. In scan shift both clocks run at
      - Mean (ps)
    * - ``clk``
      - SS
-     - 283
-     - 583
-     - 458
+     - 241
+     - 397
+     - 349
    * - ``clk``
      - TT
-     - 217
-     - 492
+     - 182
+     - 318
      - not measured
    * - ``clk``
      - FF
-     - 180
-     - 449
+     - 149
+     - 274
      - not measured
    * - ``ring_clk``
      - SS
-     - 108
-     - 126
+     - 107
+     - 124
      - not measured
    * - ``ring_clk``
      - TT
-     - 80
-     - 94
+     - 79
+     - 93
      - not measured
    * - ``ring_clk``
      - FF
-     - 65
-     - 77
+     - 64
+     - 75
      - not measured
 
 Shortest and longest are the models' clock-tree paths, the larger of rise
 and fall, from the views that ``make views`` built from the final database
-of the closure run (flow of commit 99944ce) and its extracted parasitics.
-The mean at SS is the mean arrival of the register clock pins that
-``make check-clock-final`` measured on the same database. That database
-misses hold by about 160 ps at every corner, because the tree's trunk
-detours around the macros, so the insertion delay will change with the next
-layout.
+of the trunk run (tree and route from the flow of commit e39c3c5) and its
+extracted parasitics. The mean at SS is the mean arrival of the register
+clock pins that ``make check-clock-final`` measured on the same database.
+The closure run's trunk detoured around the macros and gave 283 to 583 ps
+at SS.
 
 Resets
 ------
@@ -288,7 +287,9 @@ while the block is clocked in that mode.
 
 Setup and hold are the largest constraints of each group against the rising
 edge at the clock pin, and the clock-to-output figures span the group at a
-10 fF load. They come from the same views as the insertion delays above.
+10 fF load. They come from the views of the closure run (flow of commit
+99944ce) and were not measured again on the trunk run's views, whose
+insertion delay is 42 to 186 ps shorter at SS.
 With L the mean insertion delay, an input meets its budget when its setup
 plus L is within the inside budget, and an output when its clock-to-output
 less L is. At SS every group does, the host inputs with the least room

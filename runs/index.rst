@@ -287,3 +287,47 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - 76,116
      - 27,917
      - `closure.rst <closure.rst>`_
+   * - tree 4 (trunk)
+     - e39c3c5
+     - clock tree with the trunk in the north band
+     - +2.7
+     - 0
+     - +10.2 (slow), +4.5 (fast)
+     -
+     -
+     - 76,116
+     -
+     - `trunk.rst <trunk.rst>`_
+   * - global route (trunk)
+     - e39c3c5
+     - global route, design, setup and hold repair
+     - +3.0 (global-route estimate)
+     - 0
+     - +14.7 (slow), +9.8 (fast)
+     - 0
+     -
+     - 76,116
+     - 28,011
+     - `trunk.rst <trunk.rst>`_
+   * - trunk route and sign-off
+     - e39c3c5 (GDS 9b93d06, pending 0fa2d74)
+     - detailed route, threshold-swap ECO, fill, GDS, views, whole ``signoff run --record``
+     - +22.8 (SS, signoff)
+     - 0
+     - +7.2 (SS), -5.8 (FF)
+     - 0
+     - 0 router markers; 29,430 deck markers from patches that the ECO dropped
+     - 76,116
+     - 28,011
+     - `trunk.rst <trunk.rst>`_
+   * - patches kept
+     - 4b16a05
+     - ECO, fill and GDS again on the routed database; ``signoff run --only drc`` and ``--only routing``
+     - +22.8 (SS, whole run above)
+     - 0
+     - +7.2 (SS), -5.8 (FF), whole run above
+     - 0
+     - drc and routing checks pass
+     - 76,116
+     - 28,011
+     - `trunk.rst <trunk.rst>`_

@@ -10,37 +10,41 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of the closure run (macros dark, standard
+The picture is the final database of the trunk run (macros dark, standard
 cells light, pins red).
 
 ## Targets and results
 
-Figures come from the closure run (runs/closure.rst): every stage built
-from the flow files of commit 99944ce, fill and decap from 406cdc9, then the
-whole `signoff run` started by `make signoff` at 99944ce. That run was
-stopped in its routing check, so it gave no verdict and wrote no
-`runs/signoff.csv`; the figures below are those of the checks that had
-finished. Timing and power rest on the SRAM macros' typical-only views, so
-they are estimates.
+Figures come from the trunk run (runs/trunk.rst): the clock tree, global
+route, detailed route and ECO built from the flow files of commit e39c3c5
+on the placement of the closure run (commit 99944ce, whose stage stamps are
+unchanged), the GDS from 9b93d06, then the whole `signoff run --record`
+started by `make signoff` at 0fa2d74. That database had lost the router's
+patches in the ECO; the own checks, the views and the drc and routing figures are of the
+final database rebuilt with the patches kept (4b16a05). The stages were run
+one by one in one build folder, not from an empty build/ in one command. Timing and power rest on the SRAM macros' typical-only
+views, so they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +10.5 ps at SS, +172.4 ps at TT, +227.8 ps at FF | `signoff` slack |
-| hold | met at every corner | -159.6 ps at SS, -161.9 ps at TT and FF; output hold -13.9 ps at FF | `signoff` slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +22.8 ps at SS, +169.0 ps at TT, +238.3 ps at FF | `signoff` slack |
+| hold | met at every corner | +7.2 ps at SS, +9.0 ps at TT, -5.8 ps at FF on 24 of 35,840 endpoints | `signoff` slack |
 | throughput, 4-beat full-mask lines | at least 2.0 beats per cycle | 2.000 | bench, `+test=workload` |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7, RTL and netlist | bench, gatesim, runs/latency.rst |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, gatesim |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage |
 | mutants | | 29 of 30 killed, 20 of 20 in control logic | `signoff` mutants |
-| cells | about 50,000 (ceiling 100,000) | 76,116 after synthesis, 24 macros included; 90,017 in the final database without fill, decap and taps | synthesis report, `make check-vt-final` |
-| starting utilization | 52% | 51.9% in the frozen outline, 59.7% at the end | `make check-floorplan-final` |
+| cells | about 50,000 (ceiling 100,000) | 76,116 after synthesis, 24 macros included; 90,878 in the final database without fill, decap and taps | synthesis report, `make check-vt-final` |
+| starting utilization | 52% | 51.9% in the frozen outline, 59.9% at the end | `make check-floorplan-final` |
 | die area | 47,788 um2 at most | 47,787 um2 (308.88 x 154.71 um) | `signoff` goals |
-| SLVT share | at most 32% of cells | 2.22% | `make check-vt-final` |
-| routing | no overflow, no DRC | no global-route overflow, no router marker; the DRC deck finds 29,062 markers of five classes that stock blocks do not break, and the GDS lacks 22 short M2 wire pieces | runs/closure.rst, `signoff` drc |
+| SLVT share | at most 32% of cells | 0.80% | `make check-vt-final` |
+| routing | no overflow, no DRC | no global-route overflow, no marker from the detailed route. The whole run's database had lost the router's patches in the ECO: 29,430 deck markers of six classes that stock blocks do not break, and 49,988 markers of the router's checker. With the patches kept (4b16a05) the drc and routing checks pass | runs/trunk.rst, `signoff` drc and routing |
+| LVS | clean | passes: the GDS's metal and vias reach every cell pin of the netlist | `signoff` lvs |
 | static IR drop | at most 3% per rail | 1.59% VDD, 1.76% VSS | `signoff` ir |
-| clock skew | 60 ps target at SS | clock pins spread 263 ps at SS (insertion 322 to 584 ps) | `make check-clock-final` |
+| slew | 320 ps at most | 65 pins over at SS, worst 531 ps | `signoff` electrical |
+| clock skew | 60 ps target at SS | register clock pins spread 98.7 ps at SS (insertion 306.9 to 405.7 ps); port registers within 40.6 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
 | scan | nine chains shift | all nine chains shift on the final netlist | `make check-scan-final` |
-| signoff | SIGNOFF PASS | not signed off: slack (hold), electrical, clocks (port skew), drc and lvs are open, see `signoff/pending` | `make signoff` |
+| signoff | SIGNOFF PASS | SIGNOFF FAIL on the database without patches: 24 checks passed; routing failed, clocks failed only for a stale pending row; drc, slack and electrical open. Recorded in `runs/signoff.csv`. With the patches kept, drc and routing pass; slack (hold at FF) and electrical stay open | `make signoff` |
 
 ## Hand-off views
 
@@ -81,7 +85,7 @@ floorplan check with its self-test. Each part runs on 4 threads.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree with repair, global route with repair, detailed route, setup repair by threshold swap on the extracted routed database, fill and decap, and the GDS stream |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree with repair, global route with design, setup and hold repair, detailed route, setup repair by threshold swap on the extracted routed database, fill and decap, and the GDS stream |
 | `make pictures` | the routed layout picture and the global-route guide density picture |
 | `make signoff` | every stage to the GDS, the views and pictures, the whole `signoff run` with `--record`, and the own checks on the final database |
 | `make check-floorplan`, `check-floorplan-final` | holds the global-placement or final database and the flow settings to the floorplan and scan rules |
@@ -140,37 +144,36 @@ then each come from the rtl check of `signoff` (runs/closure.rst, RTL
 pairing), and the bench and mutants were run again on them. The outline is
 the one fixed at freeze: 308.88 x 154.71 um.
 
-The closure flow runs on committed files from synthesis to the GDS and the
-views. Its global route ends with no overflow and its detailed route with no
-marker. The static drop is 1.59% on VDD and 1.76% on VSS. The `rtl` check
-now pairs every register and macro input with the RTL.
+The flow runs on committed files from synthesis to the GDS and the views.
+Its global route ends with no overflow and its detailed route with no
+marker. The clock tree's trunk stands in the north band, which took hold
+from -160 ps to -5.8 ps at FF and setup from -86.5 to -55.9 ps on the
+flow's own extraction before the ECO's threshold swaps (runs/trunk.rst).
+LVS and the static drop pass. The own checks and the views are of the
+final database rebuilt at 4b16a05, with the router's patches kept.
 
 Open, with their causes (`signoff/pending` has the figures):
 
-- Hold and skew. The clock tree's first two levels stand in the bank
-  channels inside the macro row. The routed trunk net detours 247 um around
-  the macros for pins 71 um apart, so register clock pins spread 263 ps at
-  SS, and hold is missed by about 160 ps at every corner. The tree stage
-  balanced the branches on placement estimates that saw a straight wire.
-  The trunk must be placed in the north band. Hold cannot be repaired on
-  the routed database, since new cells need a new route (below).
-- Setup is met at every corner, by 10.5 ps at SS in `signoff`. The flow's
-  own extraction read -57.7 ps after the ECO's threshold swaps, and the
-  extracted wires cost it 120 ps against the global-route estimate, more
-  than the 40 ps repair margin.
-- Electrical: 575 pins over the slew limit at SS in the return crossbar,
-  on nets that the route lengthened, and one driver over its capacitance.
-- The ECO stage repairs setup only, by threshold swaps that keep every wire.
-  An ECO that adds cells and routes the changed nets again counted 2.4
-  million markers in its first iteration, also with the guides of every
-  untouched net dropped, and stays out of the chain.
-- LVS: 22 short M2 wire pieces of the route are missing from the GDS, where
-  KLayout's DEF reader joins short-edged path segments.
-- DRC: on a fifth of the die the deck finds 24,593 V1.M2.EN.2, 3,718
-  M3.S.6, 714 M2.S.6, 31 V1.S.3 and 6 M4.S.2 markers, clustered in the north
-  band near the centre, where the router reported none.
-- Port skew: port registers up to 91.5 ps from the mean clock arrival at SS
-  against 58.8 ps, from the same trunk. Clock pin slew at TT now passes.
+- Hold at FF: 24 endpoints miss by up to 5.8 ps. The worst is clocked by a
+  leaf buffer that takes 87 ps against about 20 ps for its neighbours. The
+  ECO swaps thresholds only and cannot add delay cells. An ECO that adds
+  cells and routes the changed nets again counted 2.4 million markers in its
+  first iteration in the closure run and stays out of the chain.
+- Electrical: 65 pins over the slew limit at SS, the worst on return
+  crossbar nets of 100 um and more driven by one small buffer, and the test
+  enables of the port B gate clones. 64 ports meet logic with no buffer
+  between (`port_buffers`), since the flow inserts no port buffers.
+- Routing and DRC: the ECO ran `extract_parasitics` on the database that it
+  wrote, which drops the detailed router's 184,179 patches, so the whole
+  run's GDS broke via enclosure and corner spacing rules (29,430 deck
+  markers) and the router's checker found 49,988 markers. The ECO now
+  writes its swaps onto a fresh copy of the routed database (4b16a05). On
+  that layout the drc and routing checks pass, but no whole run has been
+  made on it, so the verdict and `runs/signoff.csv` are of the run without
+  the patches.
+- Clock skew: register clock pins spread 98.7 ps at SS against the 60 ps
+  target. Port skew is given in runs/trunk.rst.
+- The whole run was not started from an empty build/ in one command.
 - The cell count is 76,116 against about 50,000, mostly in the two ports
   (runs/entries.rst).
 - One mutant survives: `state == REQUEST` stuck at 1 in the flush unit's
@@ -185,8 +188,8 @@ Open, with their causes (`signoff/pending` has the figures):
   interface). Urgent drains are not affected.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
-- CI took 34.2 minutes in a rehearsal on a clean clone of efa1d25 with an
-  empty HOME (29.7 on 0b3902e), against an aim of 20; global placement alone
-  takes about 20 of them.
+- CI took 24.4 minutes in a rehearsal on a clean clone of 2c3a501 with an
+  empty HOME (32.2 on e39c3c5 while a global route shared the machine),
+  against an aim of 20; global placement alone takes about 20 of them.
 - The procedure that traces a clock to its source is repeated in
   `flow/scan.tcl` and `scripts/check_floorplan.tcl`.
