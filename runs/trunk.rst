@@ -329,4 +329,7 @@ Not done
   not add. Why its leaf buffer ``clkbuf_leaf_29_clk_regs`` takes 87 ps was
   not examined.
 - No port buffers: the ``port_buffers`` item needs them at placement.
+- The rerouting ECO of the closure run also extracted the database that it
+  then routed, so its kept wires had no patches. Whether that explains its
+  2.4 million markers was not tested.
 - The stages were not run from an empty build folder in one command.
