@@ -13,7 +13,7 @@ VIEWS_EXTRACT_INPUTS = flow/views_extract.tcl $(FLOW_SETUP) $(BUILD)/final.odb
 VIEWS_TIMING_INPUTS = flow/views_timing.tcl $(FLOW_SETUP) $(FUNC_SDC) $(BUILD)/final.odb $(VIEWS)/kenai_wcu.spef
 VIEWS_SDC_INPUTS = flow/views_sdc.tcl $(FLOW_SETUP) $(BUILD)/final.odb $(VIEWS)/kenai_wcu.spef
 
-.PHONY: views check-views check-views-selftest release-views pin-tables
+.PHONY: views check-views check-views-selftest release-views pin-tables port-timing port-timing-selftest
 
 views: check-views
 
@@ -82,3 +82,24 @@ release-views: check-views
 # pin order tables of the integration notes, from the committed pin order
 pin-tables: flow/pin_order.csv
 	$(TCLSH) scripts/views_pin_tables.tcl flow/pin_order.csv doc/integration.rst
+
+# timing at the pins of the integration notes, from the committed timing models
+PORT_TIMING_LIBS = views/kenai_wcu_ss.lib views/kenai_wcu_ff.lib
+
+port-timing: $(PORT_TIMING_LIBS)
+	$(TCLSH) scripts/views_port_timing.tcl $(PORT_TIMING_LIBS) doc/integration.rst
+
+# a slow model without the flush interface's arcs must stop the table on an fl_ pin and leave the document alone
+PORT_TIMING_SELFTEST = $(BUILD)/port_timing_selftest
+
+port-timing-selftest: $(PORT_TIMING_LIBS)
+	@rm -rf $(PORT_TIMING_SELFTEST) && mkdir -p $(PORT_TIMING_SELFTEST)
+	$(TCLSH) tests/cases/views_arcs_removed.tcl views/kenai_wcu_ss.lib 'fl_*' $(PORT_TIMING_SELFTEST)/kenai_wcu_ss.lib
+	cp doc/integration.rst $(PORT_TIMING_SELFTEST)/integration.rst
+	@if $(TCLSH) scripts/views_port_timing.tcl $(PORT_TIMING_SELFTEST)/kenai_wcu_ss.lib views/kenai_wcu_ff.lib \
+	    $(PORT_TIMING_SELFTEST)/integration.rst > $(PORT_TIMING_SELFTEST)/port_timing.log 2>&1; then \
+	    echo "views_port_timing wrote a table from a slow model without the fl_* arcs, which it must refuse"; exit 1; \
+	fi
+	@grep "kenai_wcu_ss.lib: fl_[a-z_]*\(\[[0-9]*\]\)\? has no [a-z_]* arc from clk$$" $(PORT_TIMING_SELFTEST)/port_timing.log \
+	    || { echo "views_port_timing did not stop on an fl_ pin without its arcs"; cat $(PORT_TIMING_SELFTEST)/port_timing.log; exit 1; }
+	@cmp -s doc/integration.rst $(PORT_TIMING_SELFTEST)/integration.rst || { echo "views_port_timing changed the document although it failed"; exit 1; }
