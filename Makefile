@@ -1,5 +1,5 @@
 BUILD ?= build/kenai_wcu
-THREADS ?= 4
+THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/kenai_wcu.toml
 

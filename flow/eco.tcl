@@ -1,6 +1,9 @@
 source $::env(FLOW_SETUP)
 set_thread_count $threads
-read_db $build/route.odb
+# the stage runs twice, on the routed database and after the routing ECO
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco"}]
+read_db $build/$source.odb
 set block [ord::get_db_block]
 
 source flow/corners.tcl
@@ -9,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 
-set report $build/reports/eco.rpt
+set report $build/reports/$target.rpt
 file delete $report
 
 # parasitics of the routed wires
@@ -17,26 +20,47 @@ file delete $report
 # read_spef for both left the fast corner's hold a few ps off on another block
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco_routed.spef
+write_spef $build/$target.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_routed.spef
+    read_spef -corner $corner $build/$target.spef
 }
 report_slack "routed, extracted"
 
 # setup repair by threshold swap only
-# an LVT cell and its SLVT twin have the same outline and pins, so the swap needs no new wire. A repair that
-# added or moved cells had to route again, and the detailed route on the kept wires counted 2.4 million markers
-# in its first iteration (runs/closure.rst), so hold is not repaired here. The resizer's footprint match let a
-# hold buffer become a BUFx4, since the library gives its cells no footprint, so the LVT cells on each failing
-# path are swapped here, worst path first
+# an LVT cell and its SLVT twin have the same outline and pins, so the swap needs no new wire. Cells that need new
+# wires (port buffers, design rules, hold) are left to the routing ECO. The resizer's footprint match let a hold
+# buffer become a BUFx4, since the library gives its cells no footprint, so the LVT cells on each failing path are
+# swapped here, worst path first
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# cells kept from a swap
+# the swap ahead of the routing ECO is followed by its hold repair, the one after it by nothing, so the last one
+# (ECO_LAST) leaves alone every cell on a hold path with less than 10 ps of slack
+set last [info exists ::env(ECO_LAST)]
+set hold_floor [expr {$last ? 10.0 : ""}]
+proc path_cells {paths} {
+    set cells {}
+    foreach path_end $paths {
+        foreach point [get_property $path_end points] {
+            set term [sta::sta_to_db_pin [get_property $point pin]]
+            if {$term ne "NULL"} {
+                dict set cells [[$term getInst] getName] 1
+            }
+        }
+    }
+    return $cells
 }
 proc swap_round {margin} {
     set db [ord::get_db]
     set swapped 0
     set seen {}
+    if {$::hold_floor ne ""} {
+        set seen [path_cells [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+            -slack_max $::hold_floor]]
+    }
     foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
             -slack_max $margin -sort_by_slack] {
         foreach point [get_property $path_end points] {
@@ -64,6 +88,42 @@ for {set round 1} {$round <= 10} {incr round} {
     if {!$count} break
 }
 report_slack "after threshold swap"
+
+# slew by threshold swap, in the last pass
+# the routing ECO buffers the nets over the slew limit, and a few come out of its route just over. The driver's
+# SLVT twin drives the same wire harder
+proc slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+if {$last} {
+    set db [ord::get_db]
+    set guarded [path_cells [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+        -slack_max $hold_floor]]
+    set pins [slew_pins]
+    set count 0
+    foreach pin $pins {
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            set inst [[sta::sta_to_db_pin $driver] getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $guarded [$inst getName]] || ![regexp {_L$} $master]} continue
+            set twin [$db findMaster [regsub {_L$} $master _SL]]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr count
+        }
+    }
+    note "[llength $pins] pins over the slew limit at SS, $count drivers swapped, [llength [slew_pins]] pins left"
+    report_slack "after slew swaps"
+}
 
 # every change must be a swap between the flavors of one cell
 set changed 0
@@ -97,11 +157,11 @@ foreach command {
 # extract_parasitics drops the router's patches from the database it runs on (184,179 patch rectangles in the
 # trunk run), and without them the GDS broke via enclosure and corner spacing rules by the tens of thousands
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/route.odb
+odb::read_db $routed $build/$source.odb
 set routed_block [[$routed getChip] getBlock]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq [dict get $masters [$inst getName]]} continue
     [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
 }
-odb::write_db $routed $build/eco.odb
+odb::write_db $routed $build/$target.odb

@@ -1,17 +1,22 @@
 # the detailed route runs on more threads than the other stages
 ROUTE_THREADS ?= 14
+# the routing ECO runs beside other work
+ECO_ROUTE_THREADS ?= 10
 
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 GRT_INPUTS = flow/grt.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ROUTE_INPUTS = flow/droute.tcl $(FLOW_SETUP)
 ECO_INPUTS = flow/eco.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
+ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 
-.PHONY: cts grt route eco
+.PHONY: cts grt route eco eco-route eco-swap
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco-route: $(BUILD)/eco_route.odb
+eco-swap: $(BUILD)/eco_swap.odb
 
 $(BUILD)/cts.md5: FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -23,6 +28,12 @@ $(BUILD)/route.md5: FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(BUILD)/eco.md5: FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD)/eco_route.md5: FORCE
+	$(call stamp,$(ECO_ROUTE_INPUTS))
+
+$(BUILD)/eco_swap.md5: FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.md5
@@ -38,6 +49,17 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.md5
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.md5
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > /dev/null
 
+# port buffers, design rules, setup and hold on the extracted wires; the changed nets are routed again and the
+# router keeps every other wire
+$(BUILD)/eco_route.odb: $(BUILD)/eco.odb $(BUILD)/eco_route.md5
+	THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/eco_route.tcl > /dev/null
+
+# threshold swaps again on the wires of the routing ECO, for setup and slew, clear of the hold paths, since no
+# hold repair follows
+$(BUILD)/eco_swap.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_swap.md5
+	ECO_SOURCE=eco_route ECO_TARGET=eco_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
+	    $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_swap.log flow/eco.tcl > /dev/null
+
 FINAL_INPUTS = flow/final.tcl $(FLOW_SETUP)
 GDS_INPUTS = flow/gds.py $(FLOW_SETUP)
 
@@ -52,7 +74,7 @@ $(BUILD)/final.md5: FORCE
 $(BUILD)/gds.md5: FORCE
 	$(call stamp,$(GDS_INPUTS))
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.md5
+$(BUILD)/final.odb: $(BUILD)/eco_swap.odb $(BUILD)/final.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.md5

@@ -1,0 +1,248 @@
+source $::env(FLOW_SETUP)
+set_thread_count $threads
+read_db $build/eco.odb
+set block [ord::get_db_block]
+
+source flow/corners.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+
+set report $build/reports/eco_route.rpt
+file delete $report
+
+# parasitics of the routed wires
+# the extraction of the threshold-swap stage, made on its own copy of the routed database, since extract_parasitics
+# drops the router's patches from the database it runs on. A swap changes no net, so the names still match; a net
+# that this stage changes is estimated from its placement until it is routed again
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef
+}
+report_slack "routed, extracted, thresholds swapped"
+
+# estimates for the nets that the repairs make
+# with the parasitics from the SPEF alone, a new net got none (EST-0027) and the repairs saw its wire as free, so
+# a port buffer's net cost 65 ps of setup unseen. The placement estimate is made first and the SPEF read over it,
+# so every kept net keeps its extracted wire and a changed net is estimated from its placement
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef
+}
+report_slack "placement estimate under the extraction"
+
+# the state before the repairs: each cell's master and place, each net's pins
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
+}
+set nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_pins $net]
+}
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -start_incremental
+set_dont_use $dont_use
+set utilization [expr {int($max_utilization * 100)}]
+
+# port buffers
+# every port that switches meets a buffer or an inverter first, so that the chip sees a known cell at each pin: an
+# input drives only such cells, and an output is driven by one. buffer_ports is kept off the other ports' nets by
+# dont_touch. scan_en and test_mode are held by case analysis in both modes, so they never switch while timed
+set held_ports {scan_en test_mode}
+proc is_buffer {term} {
+    return [regexp {^(BUF|HB|INV)} [[[$term getInst] getMaster] getName]]
+}
+set buffered {}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} continue
+    set met {}
+    foreach term [$net getITerms] {
+        if {[$bterm getIoType] eq "INPUT" || [$term isOutputSignal]} {
+            lappend met $term
+        }
+    }
+    set plain [llength $met]
+    foreach term $met {
+        if {[is_buffer $term]} {
+            incr plain -1
+        }
+    }
+    if {[$bterm getName] ni $held_ports && ($plain || ![llength $met])} {
+        lappend unbuffered [$bterm getName]
+    } else {
+        lappend buffered [$net getName]
+    }
+}
+note "[llength $unbuffered] ports without a buffer: [lsort $unbuffered]"
+foreach name $buffered {
+    set_dont_touch [get_nets $name]
+}
+set before [llength [$block getInsts]]
+# the buffer is as strong as the outside driver that the port budgets assume, since it drives the wire that
+# the outside driver did
+buffer_ports -inputs -outputs -max_utilization $utilization -buffer_cell BUFx4_ASAP7_75t_L
+set added [expr {[llength [$block getInsts]] - $before}]
+note "$added port buffers inserted"
+if {$added != [llength $unbuffered]} {
+    error "buffer_ports added $added buffers for [llength $unbuffered] ports without one"
+}
+foreach name $buffered {
+    unset_dont_touch [get_nets $name]
+}
+report_slack "after port buffers"
+
+# design rules on the extracted wires
+# long return crossbar nets and the clone test enables kept their slew through two repairs on the global-route
+# estimate, since the routed wires are longer than the estimate
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $utilization
+report_slack "after design repair"
+
+# setup, for what the port buffers and the design repair cost
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $utilization
+report_slack "after setup repair"
+
+# hold at both corners
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -max_utilization $utilization
+report_slack "after hold repair"
+
+# legalization of the new and resized cells only
+# every other cell is locked while the detailed placer runs, so that no routed cell moves
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    }
+}
+note "[llength $changed] cells added or resized"
+detailed_placement
+foreach pair $locked {
+    [lindex $pair 0] setPlacementStatus [lindex $pair 1]
+}
+check_placement -verbose
+set moved 0
+dict for {name state} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne [lindex $state 1] && [lindex $state 0] eq [[$inst getMaster] getName]} {
+        incr moved
+    }
+}
+if {$moved} {
+    error "$moved unchanged cells moved in legalization"
+}
+
+# routing again, of the changed nets only
+# a net whose pins changed loses its wire and gets a new guide from the incremental global route; the router keeps
+# the wires of every other net, with the patches that it added in the detailed route stage
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets $name] && [dict get $nets $name] eq [net_pins $net]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+
+# neighbours of the changed cells
+# the router recomputes pin access around each new or resized cell, and a pin beside one can be left with no access
+# point for the wire that it kept (DRT-1231), so the signal nets of the cells next to each changed cell are routed
+# again too, from their guides of the global-route stage
+set reach [ord::microns_to_dbu 1.5]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin_width [ord::microns_to_dbu 2.0]
+set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set column [expr {[$box xMin] / $bin_width}]} {$column <= [$box xMax] / $bin_width} {incr column} {
+        dict lappend bins $row,$column $inst
+    }
+}
+set neighbours {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set near [expr {$row - 1}]} {$near <= $row + 1} {incr near} {
+        for {set column [expr {$left / $bin_width}]} {$column <= $right / $bin_width} {incr column} {
+            if {![dict exists $bins $near,$column]} continue
+            foreach other [dict get $bins $near,$column] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
+                    dict set neighbours [$other getName] $other
+                }
+            }
+        }
+    }
+}
+set cleared 0
+dict for {name inst} $neighbours {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+note "$rerouted nets to route again, and $cleared nets of [dict size $neighbours] neighbouring cells"
+global_route -end_incremental -verbose
+global_connect
+detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 8 -verbose 1
+
+# routing checks
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+note "unrouted_nets $unrouted"
+if {$unrouted} {
+    error "$unrouted nets have no wire"
+}
+write_db $build/eco_route.odb
+
+# timing on the new wires, after the database is written
+# the extraction drops the router's patches from this session's database, which is not written again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_route.spef
+}
+report_slack "routed again, extracted"
+foreach command {
+    report_design_area
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    {report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded}
+    {report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded}
+} {
+    tee -append -file $report $command
+}

@@ -62,6 +62,7 @@ and `make signoff` builds them too. The integration notes
 | parasitics at SS, TT, FF | `kenai_wcu_ss.spef`, `_tt.spef`, `_ff.spef` | `make views` |
 | constraints for integration | `kenai_wcu_func.sdc`, `kenai_wcu_shift.sdc` | `make views` |
 | pin order | `flow/pin_order.csv`, tables in `doc/integration.rst` | `make pin-order`, `make pin-tables` |
+| timing at the pins | table in `doc/integration.rst`, from the committed timing models | `make port-timing` |
 
 `make check-views` compares the pins of the abstract, the timing models and
 the netlists, and `make check-views-selftest` shows it failing on an abstract
@@ -74,18 +75,21 @@ and are estimates.
 
 The test command, which CI runs from `.ci/run` on a clean clone:
 
-    make -j3 test
+    make -j3 test THREADS=4
 
 It runs `signoff lock`, the testbench with mutants
 (`signoff run signoff/kenai_wcu.toml --only lock,design,bench,mutants`) and
 `signoff run --only coverage` beside the flow through global placement,
 then `signoff run --early` on the global-placement database and the
-floorplan check with its self-test. Each part runs on 4 threads.
+floorplan check with its self-test. Each part runs on 4 threads, so that the
+three fit the machine side by side.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree with repair, global route with design, setup and hold repair, detailed route, setup repair by threshold swap on the extracted routed database, fill and decap, and the GDS stream |
+| `make cts`, `grt`, `route` | clock tree with repair, global route with design, setup and hold repair, detailed route |
+| `make eco`, `eco-route`, `eco-swap` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths |
+| `make final`, `gds` | fill and decap, and the GDS stream |
 | `make pictures` | the routed layout picture and the global-route guide density picture |
 | `make signoff` | every stage to the GDS, the views and pictures, the whole `signoff run` with `--record`, and the own checks on the final database |
 | `make check-floorplan`, `check-floorplan-final` | holds the global-placement or final database and the flow settings to the floorplan and scan rules |
@@ -93,15 +97,16 @@ floorplan check with its self-test. Each part runs on 4 threads.
 | `make check-scan`, `check-scan-final` | shifts a pattern through every scan chain of the placed or final netlist in Icarus |
 | `make check-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make check-vt`, `check-vt-final` | SLVT share of the placed or final cells against 32% |
-| `make check-floorplan-selftest`, `check-scan-selftest`, `check-xprop-selftest`, `check-vt-selftest`, `check-clock-selftest`, `check-views-selftest` | each own check on a bad input, which it must fail |
+| `make check-floorplan-selftest`, `check-scan-selftest`, `check-xprop-selftest`, `check-vt-selftest`, `check-clock-selftest`, `check-views-selftest`, `port-timing-selftest` | each own check on a bad input, which it must fail |
 | `make power-sources` | prints the bump feed points of `signoff/kenai_wcu.toml` from the power grid |
 | `make model`, `model-mutants` | the two Murphi models with rumur, and each checked rule switched off (outside CI) |
 | `make coverage` | `signoff run --only coverage` |
 
-A stage reruns only when the content of its inputs changes. `THREADS`
-(default 4) pins the thread count of every stage but the detailed route
-and the ECO, which take `ROUTE_THREADS` (default 14), since runs repeat
-exactly only at a fixed count.
+A stage reruns only when the content of its inputs changes. Runs repeat
+exactly only at a fixed thread count, so the counts are pinned: `THREADS`
+(default 8) for every stage but the detailed route and the ECO, which take
+`ROUTE_THREADS` (default 14), and the routing ECO, which takes
+`ECO_ROUTE_THREADS` (default 10).
 
 ## Tools
 
