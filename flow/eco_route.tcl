@@ -110,8 +110,9 @@ report_slack "after port buffers"
 
 # design rules on the extracted wires
 # long return crossbar nets and the clone test enables kept their slew through two repairs on the global-route
-# estimate, since the routed wires are longer than the estimate
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $utilization
+# estimate, since the routed wires are longer than the estimate. The margin covers the nets that are routed again
+# beside a changed cell: with 10%, a 99 um return net came out of that route at 341 ps against 320
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization $utilization
 report_slack "after design repair"
 
 # setup, for what the port buffers and the design repair cost
