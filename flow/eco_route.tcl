@@ -53,9 +53,6 @@ foreach net [$block getNets] {
     dict set nets [$net getName] [net_pins $net]
 }
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -start_incremental
 set_dont_use $dont_use
 set utilization [expr {int($max_utilization * 100)}]
 
@@ -211,7 +208,14 @@ dict for {name inst} $neighbours {
     }
 }
 note "$rerouted nets to route again, and $cleared nets of [dict size $neighbours] neighbouring cells"
-global_route -end_incremental -verbose
+
+# guides for the nets without a wire
+# the global route runs once, after the repairs. With its incremental mode open during them, a setup repair on
+# another routing of the same block stopped with GRT-0703 (no route segment at a pin). The router keeps the wire of
+# every net that has one, whatever its new guide
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_iterations 30 -allow_congestion -verbose
 global_connect
 detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 8 -verbose 1
 

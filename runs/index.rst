@@ -331,3 +331,25 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - 76,116
      - 28,011
      - `trunk.rst <trunk.rst>`_
+   * - routing ECO, first
+     - 4b16a05 with eco_route as in eco.rst
+     - ECO with port buffers, design rules and hold, changed nets routed again
+     - DRT-1231 in the detailed route, then -44.1 (flow extraction)
+     - -614
+     - +7.9 (SS), +4.6 (FF)
+     - 0
+     - 0 router markers
+     - 76,116
+     - 28,037
+     - `eco.rst <eco.rst>`_
+   * - routing ECO
+     - 2be8e5f (first swap 4b16a05)
+     - three-stage ECO on the trunk database, fill, GDS, views, ``signoff run``
+     - +10.8 (flow extraction)
+     - 0
+     - +8.1 (SS), +4.9 (FF)
+     - 0
+     - 0 router markers
+     - 76,116
+     - 28,045
+     - `eco.rst <eco.rst>`_
