@@ -102,41 +102,42 @@ partners outside are clocked together. In scan shift both clocks run at
    * - ``clk``
      - SS
      - 241
-     - 397
+     - 398
      - 349
    * - ``clk``
      - TT
      - 182
-     - 318
-     - not measured
+     - 319
+     - 263
    * - ``clk``
      - FF
      - 149
      - 274
-     - not measured
+     - 216
    * - ``ring_clk``
      - SS
      - 107
      - 124
-     - not measured
+     - 133
    * - ``ring_clk``
      - TT
      - 79
      - 93
-     - not measured
+     - 98
    * - ``ring_clk``
      - FF
      - 64
      - 75
-     - not measured
+     - 78
 
 Shortest and longest are the models' clock-tree paths, the larger of rise
-and fall, from the views that ``make views`` built from the final database
-of the trunk run (tree and route from the flow of commit e39c3c5) and its
-extracted parasitics. The mean at SS is the mean arrival of the register
-clock pins that ``make check-clock-final`` measured on the same database.
-The closure run's trunk detoured around the macros and gave 283 to 583 ps
-at SS.
+and fall, from the committed views, which ``make views`` built from the
+final database of the run in ``runs/eco.rst`` (tree and route of the trunk
+run, ECO of commit 2be8e5f) and its extracted parasitics. The mean is the
+mean clock arrival at the register clock pins that ``signoff`` reports for
+the same database. At every corner the mean for ``ring_clk`` lies a few
+picoseconds above the models' longest path. The cause of that difference
+was not traced.
 
 Resets
 ------
@@ -257,35 +258,35 @@ while the block is clocked in that mode.
      - Clock to output, SS (ps)
      - Clock to output, FF (ps)
    * - Host ports
-     - 171
-     - 168
-     - 479 to 813
-     - 290 to 478
+     - 209
+     - 159
+     - 479 to 822
+     - 291 to 485
    * - Flush interface
-     - 65
-     - 128
-     - 472 to 747
-     - 284 to 415
+     - 60
+     - 129
+     - 472 to 702
+     - 284 to 393
    * - Pass-through bus
-     - 37
-     - 164
-     - 427 to 566
-     - 259 to 369
+     - 17
+     - 165
+     - 428 to 567
+     - 259 to 370
    * - Register ring
-     - 340
-     - 42
-     - 263 to 354
+     - 359
+     - 38
+     - 263 to 353
      - 149 to 188
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - -68
+     - -54
      - 159
-     - 527 to 654
-     - 341 to 455
+     - 519 to 654
+     - 335 to 455
    * - ``scan_in[8]``, ``scan_out[8]``
      - 14
      - 27
-     - 278
-     - 175
+     - 276
+     - 174
 
 .. end of the timing at the pins
 
@@ -300,13 +301,16 @@ in ``views/``.
 
 With L the mean insertion delay, an input meets its budget when its setup
 plus L is within the inside budget, and an output when its clock-to-output
-less L is. With L at SS (349 ps for ``clk``, from ``make check-clock-final``
-on the trunk run), every group does. The flush inputs have the least room
-(65 + 349 = 414 ps against 491) and the flush outputs next
-(747 - 349 = 398 ps against 491). The hold figures were not compared with an
-insertion delay at FF, which no own check reports. The models leave out the
-``BUFx4_ASAP7_75t_L`` driver that the budgets assume, which adds a few
-picoseconds to each input.
+less L is. At SS, L is 349 ps for ``clk`` and 133 ps for ``ring_clk``
+(signoff's clock arrival figures of the run in ``runs/eco.rst``), and every
+group meets its budget. The host inputs have the least room
+(209 + 349 = 558 ps against 611), and the host and flush outputs next
+(822 - 349 = 473 ps against 611, 702 - 349 = 353 ps against 491). At FF, L
+is 216 ps for ``clk`` and 78 ps for ``ring_clk``, and every hold constraint
+is below the L of its clock, so an outside register clocked with the
+block's port registers holds its data long enough. Every input and output
+that meets logic has a ``BUFx4_ASAP7_75t_L`` port buffer, the driver that
+the budgets assume outside.
 
 Test mode and scan chains
 -------------------------
@@ -324,7 +328,7 @@ every chain inverts and its contents are checked on the netlist and never
 in the RTL. The chain order is that of the delivered netlist. No chain ends
 on the first stage of a synchronizer.
 
-.. list-table:: Scan chains of the final database of the closure run
+.. list-table:: Scan chains of the final database of the run in runs/eco.rst
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -390,8 +394,8 @@ dense over the whole outline.
    * - ``VDD``
      - 1.59% (11.1 mV)
      - 3%
-     - Whole sign-off run on the routed GDS of the closure run (flow of
-       commit 99944ce)
+     - Whole sign-off run of ``runs/eco.rst``, on the final database of
+       the ECO of commit 2be8e5f
    * - ``VSS``
      - 1.76% (12.3 mV)
      - 3%
@@ -501,8 +505,10 @@ input's driving cell, the clock port's too, into every arc.
 models. ``signoff`` rebuilds nothing, but its ``rebuilt`` check holds those
 copies equal to the ones that ``make views`` has just built, the Liberty
 figures within 1% or 0.5 ps. The committed copies were built from the
-final database of the closure run (flow of commit 99944ce), which is not
-signed off; they will be built again from the release run.
+final database of the run in ``runs/eco.rst`` (ECO of commit 2be8e5f on the
+trunk run's route), which is not signed off. ``make signoff`` copies the
+views that it builds into ``views/`` before its sign-off run, and a release
+commits them with the run's figures.
 
 Pin order
 ---------

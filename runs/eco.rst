@@ -1,0 +1,168 @@
+Routing ECO
+===========
+
+The trunk run (``trunk.rst``) ended with hold missed by 5.8 ps at FF on 24
+endpoints, 65 pins over the slew limit at SS and 64 ports that meet logic
+with no buffer, because its ECO could only swap thresholds. This record
+covers the ECO that adds cells and routes the changed nets again, built on
+the trunk run's routed database in ``build/kenai_wcu``. The stages were run
+one at a time on that database: the threshold swap of commit 4b16a05, then
+``flow/eco_route.tcl`` and the second threshold swap of commit 2be8e5f. The
+release run (``release.rst``) then built the whole chain from an empty
+build folder with the later form of the stage.
+
+Chain
+-----
+
+The ECO now has three stages, each saving a database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - what it does
+   * - ``eco``
+     - Extracts the routed wires on a copy of the database and swaps LVT
+       cells on failing setup paths to their SLVT twins, which have the same
+       outline and pins. The swaps go onto a fresh copy of the routed
+       database, so the router's patches stay.
+   * - ``eco_route``
+     - Reads that database and the extraction, buffers every port that meets
+       logic, repairs design rules, setup and hold, legalizes the new and
+       resized cells with every other cell locked, and routes again the nets
+       whose pins changed and the signal nets of the cells beside them.
+   * - ``eco_swap``
+     - Extracts the new wires and swaps thresholds once more for setup and
+       for the last slew misses, leaving alone every cell on a hold path with
+       less than 10 ps of slack, since no hold repair follows.
+
+Kept wires and the router's patches
+-----------------------------------
+
+The closure run's rerouting ECO had counted 2.4 million markers 30% into
+its first iteration. That ECO extracted the database that it then routed,
+which drops the router's patches (``trunk.rst``). Here the routed database
+is never extracted in the session that routes it, and the first iteration
+reached 20% with no marker. The kept wires are therefore not the cause.
+
+The first route stopped 17 minutes in:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_port_b/g_entry\[1\].g_beat\[3\].data\[64\]$_DFF_P_/D does not have access point
+
+That pin's net was not changed. The router computes pin access again around
+each new or resized cell, and a pin beside one can be left with no access
+point for the wire that it kept. The stage now also removes the wires of the
+signal nets of every cell within 1.5 um and one row of a changed cell, and
+the router takes them from their global-route guides. With that the route
+ended with no marker.
+
+Estimates for the new nets
+--------------------------
+
+With only the SPEF read, a net that the repairs make has no parasitics
+(EST-0027), so the repairs saw its wire as free. In the first complete run
+the port buffers (``BUFx2``) looked free, and setup after the route was
+-44.1 ps at SS, the worst path from ``pa_req_beats[1]`` through its new
+port buffer and an ``INVx1`` that took 134 ps. The stage now makes the
+placement estimate first and reads the SPEF over it, which keeps every
+extracted net and estimates the changed ones. The SPEF read over the
+estimate gave exactly the slack of the SPEF alone (+20.67 ps setup at SS,
+-5.80 ps hold at FF). The port buffer is a ``BUFx4``, the driver that the
+port budgets assume outside.
+
+Results
+-------
+
+Own extraction of the flow (one process corner), after each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - slew pins over at SS
+   * - routed, after the first threshold swap
+     - +20.67
+     - +7.19
+     - -5.80
+     - 65 (sign-off run of the trunk record)
+   * - first routing ECO, ``BUFx2`` port buffers, no estimate, routed
+     - -44.14
+     - +7.89
+     - +4.60
+     - 14, worst 353 ps
+   * - routing ECO as committed, estimate under the extraction
+     - +11.43
+     - +7.19
+     - +5.04
+     - (estimate)
+   * - after its route
+     - +10.83
+     - +8.10
+     - +4.90
+     - 4, worst 341 ps
+   * - after the second threshold swap
+     - +10.83
+     - +8.10
+     - +4.90
+     - 2, 328 ps
+
+The committed routing ECO inserted 64 ``BUFx4`` port buffers (61 inputs,
+3 outputs), 49 buffers for 74 slew misses, resized 8 cells for 16 setup
+endpoints and inserted 112 hold buffers for 176 hold endpoints; 264 cells
+were placed, none more than 12 um from where the repair put it. It routed
+510 changed nets and 4,709 nets of 2,519 neighbouring cells again. The
+detailed route went from 27,877 markers after its first iteration to 0
+after the eighth, in 49 minutes on 10 threads, and the whole stage took 78
+minutes beside another detailed route. The second swap found no setup path
+under its 10 ps margin and swapped 3 drivers for slew.
+
+The two pins left over the limit are the loads of ``net11537``, a 99 um
+return crossbar net driven by a ``BUFx3`` of the placement stage, which was
+routed again as a neighbour. Commit 5a60695 repairs design rules in the
+routing ECO with 20% margins instead of 10%, for such nets. That version
+was not run on this database.
+
+Sign-off of this database
+-------------------------
+
+``signoff run`` (without ``--record``) on the final database of this chain,
+with its views copied into ``views/``:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 1274 s
+           fail slew/func/SS: 2 pins over; worst u_rsp_xbar/_6575_/C2 0.3278 ns (at most 0.32), u_rsp_xbar/_5646_/A1 0.3278 ns (at most 0.32)
+   FAIL  slack        42 of 43 items passed, 1276 s
+           fail pending/*: nothing fails under the pending row kenai_wcu:slack: remove the row
+
+   SIGNOFF FAIL kenai_wcu (not signed off): 28 passed; failed: slack; open: electrical; not applicable: frozen, antenna, levels, faults
+
+The slack check failed only on its pending row: setup and hold are met in
+every mode and corner (setup +12.6 ps at SS, +167.0 at TT, +240.9 at FF;
+hold +8.1 ps at SS, +9.9 at TT, +4.9 at FF). drc, routing, lvs, ir (1.76%)
+and clocks pass, the port registers within 40.2 ps of the mean arrival at
+SS against 58.8. ``port_buffers`` passes. The slew of the two pins
+equals the flow's own extraction to 0.01 ps.
+
+Incremental global route
+------------------------
+
+On the clean rebuild of the release run, the same stage stopped in its
+setup repair:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The stage had opened the global router's incremental mode before its
+repairs, as the global-route stage does, and the chain above had run the
+same code without the error. Why the repair asked the router for a route
+there was not traced. Commit 0f57f0e opens no incremental mode and runs one
+global route after the repairs and the legalization, which routes only the
+nets without a wire (7,699 on the release run, in 2.6 minutes).

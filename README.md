@@ -10,41 +10,40 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of the trunk run (macros dark, standard
+The picture is the final database of the ECO run (macros dark, standard
 cells light, pins red).
 
 ## Targets and results
 
-Figures come from the trunk run (runs/trunk.rst): the clock tree, global
-route, detailed route and ECO built from the flow files of commit e39c3c5
-on the placement of the closure run (commit 99944ce, whose stage stamps are
-unchanged), the GDS from 9b93d06, then the whole `signoff run --record`
-started by `make signoff` at 0fa2d74. That database had lost the router's
-patches in the ECO; the own checks, the views and the drc and routing figures are of the
-final database rebuilt with the patches kept (4b16a05). The stages were run
-one by one in one build folder, not from an empty build/ in one command. Timing and power rest on the SRAM macros' typical-only
-views, so they are estimates.
+Figures come from the ECO run (runs/eco.rst): the clock tree, global route
+and detailed route of the trunk run (flow of commit e39c3c5, runs/trunk.rst),
+then the three ECO stages of commit 2be8e5f, fill, the GDS and the views,
+and the whole `signoff run --record` at commit 807d7f4. The stages were run
+one by one in one build folder, not from an empty build/ in one command.
+Timing and power rest on the SRAM macros' typical-only views, so they are
+estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +22.8 ps at SS, +169.0 ps at TT, +238.3 ps at FF | `signoff` slack |
-| hold | met at every corner | +7.2 ps at SS, +9.0 ps at TT, -5.8 ps at FF on 24 of 35,840 endpoints | `signoff` slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +12.6 ps at SS, +167.0 ps at TT, +240.9 ps at FF | `signoff` slack |
+| hold | met at every corner | +8.1 ps at SS, +9.9 ps at TT, +4.9 ps at FF | `signoff` slack |
 | throughput, 4-beat full-mask lines | at least 2.0 beats per cycle | 2.000 | bench, `+test=workload` |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7, RTL and netlist | bench, gatesim, runs/latency.rst |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, gatesim |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage |
 | mutants | | 29 of 30 killed, 20 of 20 in control logic | `signoff` mutants |
-| cells | about 50,000 (ceiling 100,000) | 76,116 after synthesis, 24 macros included; 90,878 in the final database without fill, decap and taps | synthesis report, `make check-vt-final` |
+| cells | about 50,000 (ceiling 100,000) | 76,092 after synthesis, 24 macros included; 91,134 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
 | starting utilization | 52% | 51.9% in the frozen outline, 59.9% at the end | `make check-floorplan-final` |
 | die area | 47,788 um2 at most | 47,787 um2 (308.88 x 154.71 um) | `signoff` goals |
-| SLVT share | at most 32% of cells | 0.80% | `make check-vt-final` |
-| routing | no overflow, no DRC | no global-route overflow, no marker from the detailed route. The whole run's database had lost the router's patches in the ECO: 29,430 deck markers of six classes that stock blocks do not break, and 49,988 markers of the router's checker. With the patches kept (4b16a05) the drc and routing checks pass | runs/trunk.rst, `signoff` drc and routing |
-| LVS | clean | passes: the GDS's metal and vias reach every cell pin of the netlist | `signoff` lvs |
+| SLVT share | at most 32% of cells | 0.81% | `make check-vt-final` |
+| routing | no overflow, no DRC | no global-route overflow, no router marker, deck and router checks clean | `signoff` routing and drc |
+| LVS | clean | passes | `signoff` lvs |
 | static IR drop | at most 3% per rail | 1.59% VDD, 1.76% VSS | `signoff` ir |
-| slew | 320 ps at most | 65 pins over at SS, worst 531 ps | `signoff` electrical |
-| clock skew | 60 ps target at SS | register clock pins spread 98.7 ps at SS (insertion 306.9 to 405.7 ps); port registers within 40.6 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
+| slew | 320 ps at most | 2 pins over at SS, 327.8 ps, both on one return crossbar net; none at TT and FF | `signoff` electrical |
+| port buffers | a buffer at each port that switches | every port | `signoff` electrical |
+| clock skew | 60 ps target at SS | register clock pins spread 98.0 ps at SS (insertion 307.9 to 405.9 ps); port registers within 40.2 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
 | scan | nine chains shift | all nine chains shift on the final netlist | `make check-scan-final` |
-| signoff | SIGNOFF PASS | SIGNOFF FAIL on the database without patches: 24 checks passed; routing failed, clocks failed only for a stale pending row; drc, slack and electrical open. Recorded in `runs/signoff.csv`. With the patches kept, drc and routing pass; slack (hold at FF) and electrical stay open | `make signoff` |
+| signoff | SIGNOFF PASS | see Status | `make signoff` |
 
 ## Hand-off views
 
@@ -151,35 +150,32 @@ the one fixed at freeze: 308.88 x 154.71 um.
 
 The flow runs on committed files from synthesis to the GDS and the views.
 Its global route ends with no overflow and its detailed route with no
-marker. The clock tree's trunk stands in the north band, which took hold
-from -160 ps to -5.8 ps at FF and setup from -86.5 to -55.9 ps on the
-flow's own extraction before the ECO's threshold swaps (runs/trunk.rst).
-LVS and the static drop pass. The own checks and the views are of the
-final database rebuilt at 4b16a05, with the router's patches kept.
+marker. The ECO on the routed database swaps thresholds, buffers the ports,
+repairs design rules, setup and hold, routes the changed nets and their
+neighbours again, and swaps thresholds once more (runs/eco.rst). On the
+trunk run's route that took hold at FF from -5.8 to +4.9 ps and the ports
+without a buffer from 64 to 0, with setup met at every corner. The whole
+recorded sign-off run gives SIGNOFF OPEN if only electrical stays open
+(see the run's verdict in runs/eco.rst and `runs/signoff.csv`).
 
 Open, with their causes (`signoff/pending` has the figures):
 
-- Hold at FF: 24 endpoints miss by up to 5.8 ps. The worst is clocked by a
-  leaf buffer that takes 87 ps against about 20 ps for its neighbours. The
-  ECO swaps thresholds only and cannot add delay cells. An ECO that adds
-  cells and routes the changed nets again counted 2.4 million markers in its
-  first iteration in the closure run and stays out of the chain.
-- Electrical: 65 pins over the slew limit at SS, the worst on return
-  crossbar nets of 100 um and more driven by one small buffer, and the test
-  enables of the port B gate clones. 64 ports meet logic with no buffer
-  between (`port_buffers`), since the flow inserts no port buffers.
-- Routing and DRC: the ECO ran `extract_parasitics` on the database that it
-  wrote, which drops the detailed router's 184,179 patches, so the whole
-  run's GDS broke via enclosure and corner spacing rules (29,430 deck
-  markers) and the router's checker found 49,988 markers. The ECO now
-  writes its swaps onto a fresh copy of the routed database (4b16a05). On
-  that layout the drc and routing checks pass, but no whole run has been
-  made on it, so the verdict and `runs/signoff.csv` are of the run without
-  the patches.
-- Clock skew: register clock pins spread 98.7 ps at SS against the 60 ps
-  target. Port skew is given in runs/trunk.rst.
-- The whole run was not started from an empty build/ in one command.
-- The cell count is 76,116 against about 50,000, mostly in the two ports
+- Electrical: two pins at 327.8 ps against the 320 ps slew limit at SS,
+  both loads of one 99 um return crossbar net that the ECO routed again as
+  the neighbour of a changed cell. The flow now repairs design rules in the
+  ECO with 20% margins (5a60695), which no run has taken to the end.
+- The clean rebuild: `make signoff` from an empty build folder reproduced
+  the trunk run's placement and clock tree exactly, but its global route
+  differed, and its ECO stopped twice. First the incremental global route
+  open during the repairs stopped a setup repair (GRT-0703), which 0f57f0e
+  replaces by one global route after the repairs. Then the detailed route
+  stopped on a scan flop's SE pin that was left without an access point
+  (DRT-1231), outside the 1.5 um that the stage clears around each changed
+  cell. No rebuild has reached the sign-off run, so the figures above are
+  of stages run one by one.
+- Clock skew: register clock pins spread 98.0 ps at SS against the 60 ps
+  target (`make check-clock-final` fails). Port skew is met.
+- The cell count is 76,092 against about 50,000, mostly in the two ports
   (runs/entries.rst).
 - One mutant survives: `state == REQUEST` stuck at 1 in the flush unit's
   line capture. A bank raises `drain_ack` for one cycle only, the cycle
