@@ -150,6 +150,37 @@ and clocks pass, the port registers within 40.2 ps of the mean arrival at
 SS against 58.8. ``port_buffers`` passes. The slew of the two pins
 equals the flow's own extraction to 0.01 ps.
 
+The whole run was then made again with ``--record`` at commit 807d7f4,
+whose pending list drops the slack row and gives the two slew pins:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1220 s
+   OPEN  electrical   11 of 13 items passed
+   SIGNOFF OPEN kenai_wcu (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every figure equals the first run's. ``runs/signoff.csv`` holds them.
+
+Own checks on the same final database, run by hand since the make targets
+would have rebuilt the ECO stages of the later flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan-final``
+     - every rule passes, 59.9% placed
+   * - ``check-scan-final``
+     - all nine chains shift, 0 wrong bits
+   * - ``check-vt-final``
+     - 0.81% SLVT of 91,134 cells
+   * - ``check-xprop``
+     - passes
+   * - ``check-clock-final``
+     - fails: spread 98.0 ps at SS against 60 (insertion 307.9 to 405.9 ps,
+       mean 348.7)
+
 Incremental global route
 ------------------------
 
@@ -166,3 +197,54 @@ same code without the error. Why the repair asked the router for a route
 there was not traced. Commit 0f57f0e opens no incremental mode and runs one
 global route after the repairs and the legalization, which routes only the
 nets without a wire (7,699 on the release run, in 2.6 minutes).
+
+Clean rebuild
+-------------
+
+``make route`` was run from an empty build folder on a clean clone of
+commit 9fd7e89 (THREADS=8, the detailed route on 14), and ``make signoff``
+was then started on the same folder at the later commits named below. The
+stages to the clock tree repeated the trunk run exactly: the placed DEF has
+the same checksum, and the tree stage's report is identical. The global
+route did not repeat. It stopped its congestion iterations one earlier and
+ended with 1,368,279 um of guides against 1,371,045, so the detailed route
+differed too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trunk run
+     - clean rebuild
+   * - global route, after hold repair (setup SS / hold FF, ps)
+     - +3.0 / +9.8
+     - -0.2 / +0.4
+   * - detailed route, markers after the first and last iteration
+     - 51,539 / 0
+     - 51,826 / 1
+   * - routed and extracted, setup SS / hold FF (ps)
+     - -55.9 / -5.8
+     - -32.6 / -12.8
+   * - after the first threshold swap
+     - +20.7 / -5.8 (630 cells)
+     - +25.7 / -12.8 (533 cells)
+
+The routing ECO then stopped twice on this database. At commit 531678a its
+setup repair stopped with GRT-0703 (section above). At commit 0f57f0e it
+repaired 60 ports, design rules, setup and hold (356 cells, setup +1.8 ps
+and hold +5.0 ps at FF on the estimate), cleared 657 changed nets and 7,042
+nets of 3,720 neighbouring cells, and its detailed route stopped 90% into
+the first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_port_b/g_entry\[3\].g_beat\[1\].data\[77\]$_DFF_P_/SE does not have access point
+
+That pin's net (``net1920``, a signal net of 31 pins of the scan-enable
+buffer tree) kept its wire, so the flop lay more than 1.5 um or one row from
+every changed cell. Clearing a fixed reach around each changed cell is
+therefore not enough. Either the stage routes again every net whose pin the
+router names and starts over, or it removes every signal wire and routes
+the block again from its guides, which took 78 minutes for the trunk run.
+Neither was run. The rebuild's one marker after its detailed route would
+also fail the routing check unless the ECO's route clears it.

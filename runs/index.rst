@@ -344,12 +344,23 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - `eco.rst <eco.rst>`_
    * - routing ECO
      - 2be8e5f (first swap 4b16a05)
-     - three-stage ECO on the trunk database, fill, GDS, views, ``signoff run``
-     - +10.8 (flow extraction)
+     - three-stage ECO on the trunk database, fill, GDS, views, ``signoff run --record``: SIGNOFF OPEN
+     - +12.6 (SS, signoff)
      - 0
      - +8.1 (SS), +4.9 (FF)
      - 0
-     - 0 router markers
+     - 0 router markers, drc passes
      - 76,116
      - 28,045
+     - `eco.rst <eco.rst>`_
+   * - clean rebuild
+     - 9fd7e89 to route, then 531678a and 0f57f0e
+     - ``make route`` and ``make signoff`` from an empty build folder; the routing ECO stopped (GRT-0703, then DRT-1231)
+     - +25.7 after the first threshold swap (flow extraction)
+     - 0
+     - -12.8 (FF) before the routing ECO
+     - 0
+     - 1 router marker after the detailed route
+     - 76,116
+     -
      - `eco.rst <eco.rst>`_

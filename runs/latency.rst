@@ -19,7 +19,7 @@ is the largest latency seen.
      - Bound
      - RTL
      - Synthesized netlist
-     - Final netlist, commit 80bd1f6
+     - Final netlist, ECO run
    * - Bank 0
      - 7
      - 7
@@ -69,7 +69,7 @@ is the largest latency seen.
      - none
      - 11
      - 11
-     - not measured
+     - 11
 
 Every bank meets the bound on the RTL and on both netlists.
 
@@ -95,20 +95,13 @@ Runs
        ``synth/test=latency`` from three random starts and from all ones,
        each with the figures of the RTL column
    * - Final netlist
-     - The routed and filled database of commit 80bd1f6 (RTL of 9842c2b),
-       with the testbench of that time, which had no conflict measurement
-     - The gatesim check of the run recorded in Whole sign-off on the routed
-       database, items ``final/test=latency`` from three random starts and
-       from all ones
-
-The final netlist of commit a0e2076 was not built when these runs were made,
-so the gatesim run above failed its final-netlist item, and the final-netlist
-column comes from the older run:
-
-.. code-block:: text
-
-   ERROR gatesim      12 of 13 items passed, 331 s
-           error final/build: files.odb: there is no file build/kenai_wcu/final.odb
+     - The final database of the ECO run (``eco.rst``: trunk route, ECO of
+       commit 2be8e5f), RTL of 1fb6a38, with the testbench of the RTL
+       column
+     - The gatesim check of the sign-off run in ``eco.rst``, items
+       ``final/test=latency`` from three random starts and from all ones,
+       each with the figures of the RTL column, the conflict figure
+       included
 
 The RTL changes between 9842c2b and 1fb6a38 add resets and remove registers
 that held constants or copies of other registers. They change no cycle that

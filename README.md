@@ -43,7 +43,7 @@ estimates.
 | port buffers | a buffer at each port that switches | every port | `signoff` electrical |
 | clock skew | 60 ps target at SS | register clock pins spread 98.0 ps at SS (insertion 307.9 to 405.9 ps); port registers within 40.2 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
 | scan | nine chains shift | all nine chains shift on the final netlist | `make check-scan-final` |
-| signoff | SIGNOFF PASS | see Status | `make signoff` |
+| signoff | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, electrical open on the two slew pins; recorded in `runs/signoff.csv` | `signoff run --record`, see Status |
 
 ## Hand-off views
 
@@ -67,7 +67,8 @@ and `make signoff` builds them too. The integration notes
 the netlists, and `make check-views-selftest` shows it failing on an abstract
 without one pin. `make release-views` copies the abstract and the timing
 models into `views/`, where `signoff`'s rebuilt check holds them equal to the
-built ones. The timing models rest on the SRAM macros' typical-only views
+built ones. `make signoff` runs it before its sign-off run, since the global
+route does not repeat exactly, and a release commits the copied views. The timing models rest on the SRAM macros' typical-only views
 and are estimates.
 
 ## Use
@@ -155,8 +156,8 @@ repairs design rules, setup and hold, routes the changed nets and their
 neighbours again, and swaps thresholds once more (runs/eco.rst). On the
 trunk run's route that took hold at FF from -5.8 to +4.9 ps and the ports
 without a buffer from 64 to 0, with setup met at every corner. The whole
-recorded sign-off run gives SIGNOFF OPEN if only electrical stays open
-(see the run's verdict in runs/eco.rst and `runs/signoff.csv`).
+recorded sign-off run on that database gives SIGNOFF OPEN, with 28 checks
+passed and electrical open (runs/eco.rst, `runs/signoff.csv`).
 
 Open, with their causes (`signoff/pending` has the figures):
 
