@@ -7,9 +7,9 @@ with no buffer, because its ECO could only swap thresholds. This record
 covers the ECO that adds cells and routes the changed nets again, built on
 the trunk run's routed database in ``build/kenai_wcu``. The stages were run
 one at a time on that database: the threshold swap of commit 4b16a05, then
-``flow/eco_route.tcl`` and the second threshold swap of commit 2be8e5f. The
-release run (``release.rst``) then built the whole chain from an empty
-build folder with the later form of the stage.
+``flow/eco_route.tcl`` and the second threshold swap of commit 2be8e5f. A clean
+rebuild from an empty build folder then ran the later forms of the stage and
+stopped in it (Clean rebuild, below).
 
 Chain
 -----
@@ -184,7 +184,7 @@ would have rebuilt the ECO stages of the later flow:
 Incremental global route
 ------------------------
 
-On the clean rebuild of the release run, the same stage stopped in its
+On the clean rebuild, the same stage stopped in its
 setup repair:
 
 .. code-block:: text
@@ -196,7 +196,7 @@ repairs, as the global-route stage does, and the chain above had run the
 same code without the error. Why the repair asked the router for a route
 there was not traced. Commit 0f57f0e opens no incremental mode and runs one
 global route after the repairs and the legalization, which routes only the
-nets without a wire (7,699 on the release run, in 2.6 minutes).
+nets without a wire (7,699 on the clean rebuild, in 2.6 minutes).
 
 Clean rebuild
 -------------
