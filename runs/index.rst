@@ -7,7 +7,9 @@ nets, 10% on the macros, and 35 ps setup uncertainty. Cells are counted
 after synthesis and include the 24 macros. Hold is judged only
 after the clock tree, and overflow and DRC only after routing, so those
 columns stay empty until then. Area is the placed standard-cell and macro
-area. The layout picture of the newest run is ``runs/place.png``.
+area. The routed layout picture of the newest run is ``runs/final.png`` (the
+ECO run), and the global-route guide density of the trunk run, whose
+global route it keeps, is ``runs/congestion.png``.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +345,7 @@ area. The layout picture of the newest run is ``runs/place.png``.
      - 28,037
      - `eco.rst <eco.rst>`_
    * - routing ECO
-     - 2be8e5f (first swap 4b16a05)
+     - 2be8e5f (first swap 4b16a05, recorded sign-off 807d7f4)
      - three-stage ECO on the trunk database, fill, GDS, views, ``signoff run --record``: SIGNOFF OPEN
      - +12.6 (SS, signoff)
      - 0
