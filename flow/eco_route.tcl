@@ -166,47 +166,9 @@ foreach net [$block getNets] {
 }
 
 # neighbours of the changed cells
-# the router recomputes pin access around each new or resized cell, and a pin beside one can be left with no access
-# point for the wire that it kept (DRT-1231), so the signal nets of the cells next to each changed cell are routed
-# again too, from their guides of the global-route stage
-set reach [ord::microns_to_dbu 1.5]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bin_width [ord::microns_to_dbu 2.0]
-set bins {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    for {set column [expr {[$box xMin] / $bin_width}]} {$column <= [$box xMax] / $bin_width} {incr column} {
-        dict lappend bins $row,$column $inst
-    }
-}
-set neighbours {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $reach}]
-    set right [expr {[$box xMax] + $reach}]
-    set row [expr {[$box yMin] / $row_height}]
-    for {set near [expr {$row - 1}]} {$near <= $row + 1} {incr near} {
-        for {set column [expr {$left / $bin_width}]} {$column <= $right / $bin_width} {incr column} {
-            if {![dict exists $bins $near,$column]} continue
-            foreach other [dict get $bins $near,$column] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
-                    dict set neighbours [$other getName] $other
-                }
-            }
-        }
-    }
-}
-set cleared 0
-dict for {name inst} $neighbours {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
+source flow/eco_neighbours.tcl
+set neighbours [eco_neighbours $block $changed 1.5]
+set cleared [llength [eco_clear_nets $neighbours]]
 note "$rerouted nets to route again, and $cleared nets of [dict size $neighbours] neighbouring cells"
 
 # guides for the nets without a wire
@@ -217,37 +179,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_iterations 30 -allow_congestion -verbose
 global_connect
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 8 -verbose 1
 
-# routing checks
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-note "unrouted_nets $unrouted"
-if {$unrouted} {
-    error "$unrouted nets have no wire"
-}
-write_db $build/eco_route.odb
-
-# timing on the new wires, after the database is written
-# the extraction drops the router's patches from this session's database, which is not written again
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_route.spef
-}
-report_slack "routed again, extracted"
-foreach command {
-    report_design_area
-    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    {report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded}
-    {report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded}
-} {
-    tee -append -file $report $command
-}
+# the detailed route follows in flow/eco_droute.tcl, which starts again from this database when the router
+# names a pin without access
+write_db $build/eco_grt.odb

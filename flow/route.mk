@@ -1,13 +1,16 @@
 # the detailed route runs on more threads than the other stages
 ROUTE_THREADS ?= 14
-# the routing ECO runs beside other work
-ECO_ROUTE_THREADS ?= 10
+# the routing ECO's detailed route is most of its time
+ECO_ROUTE_THREADS ?= 14
 
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 GRT_INPUTS = flow/grt.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ROUTE_INPUTS = flow/droute.tcl $(FLOW_SETUP)
 ECO_INPUTS = flow/eco.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
-ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
+ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl $(FLOW_SETUP) \
+    $(FUNC_SDC)
+# attempts of the ECO's detailed route; the last one routes every signal net again from its guide
+ECO_ROUTE_ATTEMPTS ?= 4
 
 .PHONY: cts grt route eco eco-route eco-swap
 
@@ -50,9 +53,21 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.md5
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > /dev/null
 
 # port buffers, design rules, setup and hold on the extracted wires; the changed nets are routed again and the
-# router keeps every other wire
+# router keeps every other wire. When the router stops on a pin without access (DRT-1231), flow/eco_droute.tcl
+# names the pin's cell and exits with 3, and it runs again from the same global route with that cell's
+# surroundings cleared too
 $(BUILD)/eco_route.odb: $(BUILD)/eco.odb $(BUILD)/eco_route.md5
 	THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/eco_route.tcl > /dev/null
+	@rm -f $(BUILD)/eco_route_retry.txt $@
+	@for attempt in `seq $(ECO_ROUTE_ATTEMPTS)`; do \
+	    last=`test $$attempt -eq $(ECO_ROUTE_ATTEMPTS) && echo 1 || echo 0`; \
+	    echo "ECO detailed route, attempt $$attempt"; \
+	    ECO_LAST_ATTEMPT=$$last THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
+	        -log $(BUILD)/logs/eco_droute_$$attempt.log flow/eco_droute.tcl > /dev/null; \
+	    status=$$?; \
+	    test $$status -eq 3 || exit $$status; \
+	done; \
+	echo "the ECO's detailed route stopped on a pin without access in all $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 # threshold swaps again on the wires of the routing ECO, for setup and slew, clear of the hold paths, since no
 # hold repair follows

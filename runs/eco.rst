@@ -248,3 +248,37 @@ router names and starts over, or it removes every signal wire and routes
 the block again from its guides, which took 78 minutes for the trunk run.
 Neither was run. The rebuild's one marker after its detailed route would
 also fail the routing check unless the ECO's route clears it.
+
+Clean rebuild on a new machine
+------------------------------
+
+``make route`` was run from an empty build folder at commit 49e8969
+(THREADS=8, the detailed route on 14). This time every stage repeated the
+trunk run: the placed DEF, the global route's slack after hold repair
+(setup +3.0 ps SS, hold +9.75 ps FF), the detailed route's 51,539 markers
+after the first iteration and 0 after the last, and the first threshold
+swap's 630 cells (setup -55.9 to +20.7 ps at SS, hold -5.8 ps at FF). The
+detailed route took 24 minutes on this machine.
+
+The routing ECO (``flow/eco_route.tcl`` of this commit) buffered the ports
+and repaired design rules, setup and hold: 421 cells added or resized, setup
++11.4 ps at SS and hold +5.0 ps at FF on the placement estimate under the
+extraction. It cleared 784 changed nets and 8,152 nets of 4,258
+neighbouring cells. The detailed route stopped again, 40% into the first
+iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bank4/drain_tag\[16\]$_DFF_P_/SI does not have access point
+
+So the stage now ends with its global route (``eco_grt.odb``), and the
+detailed route is a step of its own, ``flow/eco_droute.tcl``, that the make
+rule runs up to four times. When the router names a pin without access, the
+step writes the pin's cell to ``eco_route_retry.txt`` and stops, and the next
+attempt starts from the same global route with the signal wires of every
+named cell and of the cells within 3 um and one row of it removed as well.
+The last attempt removes every signal wire and routes the block from its
+guides. The first attempt of this rule did not reach its retry: the step
+wrote the cell's name and then stopped on an unset report variable, so make
+saw status 1, not 3. That is fixed in the step, and the second attempt was
+started by hand on the same global route with the same command.
