@@ -106,7 +106,7 @@ A stage reruns only when the content of its inputs changes. Runs repeat
 exactly only at a fixed thread count, so the counts are pinned: `THREADS`
 (default 8) for every stage but the detailed route and the ECO, which take
 `ROUTE_THREADS` (default 14), and the routing ECO, which takes
-`ECO_ROUTE_THREADS` (default 10).
+`ECO_ROUTE_THREADS` (default 14).
 
 ## Tools
 
@@ -165,15 +165,14 @@ Open, with their causes (`signoff/pending` has the figures):
   both loads of one 99 um return crossbar net that the ECO routed again as
   the neighbour of a changed cell. The flow now repairs design rules in the
   ECO with 20% margins (5a60695), which no run has taken to the end.
-- The clean rebuild: `make signoff` from an empty build folder reproduced
-  the trunk run's placement and clock tree exactly, but its global route
-  differed, and its ECO stopped twice. First the incremental global route
-  open during the repairs stopped a setup repair (GRT-0703), which 0f57f0e
-  replaces by one global route after the repairs. Then the detailed route
-  stopped on a scan flop's SE pin that was left without an access point
-  (DRT-1231), outside the 1.5 um that the stage clears around each changed
-  cell. No rebuild has reached the sign-off run, so the figures above are
-  of stages run one by one.
+- The clean rebuild: `make route` from an empty build folder on a new
+  machine (49e8969) repeated the trunk run through the first threshold
+  swap. The routing ECO's detailed route then stopped on a scan flop's SI
+  pin left without an access point (DRT-1231). The detailed route is now a
+  step that starts again from the ECO's global route with the named cell's
+  surroundings cleared (c7ee246, runs/eco.rst); its second attempt was
+  running when this was written. No rebuild has reached the sign-off run
+  yet, so the figures above are of stages run one by one.
 - Clock skew: register clock pins spread 98.0 ps at SS against the 60 ps
   target (`make check-clock-final` fails). Port skew is met.
 - The cell count is 76,092 against about 50,000, mostly in the two ports
