@@ -282,3 +282,29 @@ guides. The first attempt of this rule did not reach its retry: the step
 wrote the cell's name and then stopped on an unset report variable, so make
 saw status 1, not 3. That is fixed in the step, and the second attempt was
 started by hand on the same global route with the same command.
+
+The second attempt (``eco_droute.tcl`` with the named cell in the retry
+file, 14 threads) routed to the end: 50,401 markers after the first
+iteration, then 3,696, 1,960, 43, 4, 4 and 0 after the last. On the
+stage's own extraction setup was -8.5 ps at SS and hold +0.6 ps at FF, with
+27 pins over the slew limit at SS. The second threshold swap
+(``eco_swap``) swapped 121 cells to SLVT for setup and slew: setup +10.4 ps
+at SS, 17 pins still over the slew limit in its report. Fill, the GDS and
+the picture (``rebuild_final.png``) followed with ``make gds pictures``.
+
+Sign-off checks on that final database (``signoff run --only
+slack,electrical,routing,clocks``, out ``build/signoff/eco_partial``, flow of
+commit c7ee246). The whole recorded sign-off run and the views were not run
+on it: the session had no time left for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - PASS, 42 of 42. Setup +13.4 ps SS, +167.7 TT, +237.8 FF; hold
+       +5.1 ps SS, +10.1 TT, +0.6 FF (func; shift hold the same)
+   * - electrical
+     - OPEN, 7 of 13. Slew: 7 pins over at SS (worst
+       ``u_port_a/_17429_/B`` 0.3474 ns), 9 at TT, 10 at FF, in both modes

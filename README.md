@@ -167,12 +167,16 @@ Open, with their causes (`signoff/pending` has the figures):
   ECO with 20% margins (5a60695), which no run has taken to the end.
 - The clean rebuild: `make route` from an empty build folder on a new
   machine (49e8969) repeated the trunk run through the first threshold
-  swap. The routing ECO's detailed route then stopped on a scan flop's SI
-  pin left without an access point (DRT-1231). The detailed route is now a
+  swap. The routing ECO's detailed route stopped on a scan flop's SI pin
+  left without an access point (DRT-1231). The detailed route is now a
   step that starts again from the ECO's global route with the named cell's
-  surroundings cleared (c7ee246, runs/eco.rst); its second attempt was
-  running when this was written. No rebuild has reached the sign-off run
-  yet, so the figures above are of stages run one by one.
+  surroundings cleared (c7ee246); its second attempt routed to 0 markers.
+  On that final database `signoff run --only slack,electrical` gives slack
+  PASS (setup +13.4 ps at SS, hold +0.6 ps at FF) and electrical OPEN: 7
+  pins over the slew limit at SS, worst 347.4 ps against 320, 9 at TT and
+  10 at FF (runs/eco.rst, the row in `signoff/pending`). The whole recorded
+  sign-off run and the views were not run on the rebuild, so the recorded
+  figures above stay those of the stages run one by one.
 - Clock skew: register clock pins spread 98.0 ps at SS against the 60 ps
   target (`make check-clock-final` fails). Port skew is met.
 - The cell count is 76,092 against about 50,000, mostly in the two ports
