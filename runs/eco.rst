@@ -308,3 +308,12 @@ on it: the session had no time left for them.
    * - electrical
      - OPEN, 7 of 13. Slew: 7 pins over at SS (worst
        ``u_port_a/_17429_/B`` 0.3474 ns), 9 at TT, 10 at FF, in both modes
+   * - routing
+     - PASS, 5 of 5
+   * - clocks
+     - PASS, 16 of 16
+
+Own checks on the same database: ``make check-vt-final`` passes (857 SLVT
+cells, 0.94% of 91,280) and ``make check-floorplan-final`` passes every
+rule (60.0% placed, nine scan chains). check-scan-final, check-xprop and
+check-clock-final were not run on it.

@@ -368,7 +368,7 @@ global route it keeps, is ``runs/congestion.png``.
      - `eco.rst <eco.rst>`_
    * - clean rebuild, new machine
      - 49e8969 to the first threshold swap, c7ee246 after
-     - ``make route`` from an empty build folder, ``make eco-route`` (DRT-1231, then the second attempt by hand), ``make gds pictures``, ``signoff run --only slack,electrical,routing,clocks``
+     - ``make route`` from an empty build folder, ``make eco-route`` (DRT-1231, then the second attempt by hand), ``make gds pictures``, ``signoff run --only slack,electrical,routing,clocks``: routing and clocks pass
      - +13.4 (SS, signoff)
      - 0
      - +5.1 (SS), +0.6 (FF)

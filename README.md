@@ -171,7 +171,8 @@ Open, with their causes (`signoff/pending` has the figures):
   left without an access point (DRT-1231). The detailed route is now a
   step that starts again from the ECO's global route with the named cell's
   surroundings cleared (c7ee246); its second attempt routed to 0 markers.
-  On that final database `signoff run --only slack,electrical` gives slack
+  On that final database `signoff run --only slack,electrical,routing,clocks`
+  passes routing and clocks, and gives slack
   PASS (setup +13.4 ps at SS, hold +0.6 ps at FF) and electrical OPEN: 7
   pins over the slew limit at SS, worst 347.4 ps against 320, 9 at TT and
   10 at FF (runs/eco.rst, the row in `signoff/pending`). The whole recorded
