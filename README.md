@@ -172,7 +172,7 @@ Open, with their causes (`signoff/pending` has the figures):
   step that starts again from the ECO's global route with the named cell's
   surroundings cleared (c7ee246); its second attempt routed to 0 markers.
   On that final database `signoff run --only slack,electrical,routing,clocks`
-  passes routing and clocks, and gives slack
+  passes routing and clocks, and gives slack (excerpt in runs/rebuild_signoff.txt)
   PASS (setup +13.4 ps at SS, hold +0.6 ps at FF) and electrical OPEN: 7
   pins over the slew limit at SS, worst 347.4 ps against 320, 9 at TT and
   10 at FF (runs/eco.rst, the row in `signoff/pending`). The whole recorded
