@@ -1,18 +1,20 @@
-# detailed route of the routing ECO, on the database of flow/eco_route.tcl
+# detailed route of the routing ECO and of its design-rule pass, on the database that flow/eco_route.tcl wrote for
+# the stage named by ECO_TARGET (eco_route or eco_fix)
 # the router can stop with DRT-1231 on a pin whose net kept its wire, outside the reach that flow/eco_route.tcl
-# clears around each changed cell. This stage then names the pin's cell in $build/eco_route_retry.txt and exits with
+# clears around each changed cell. This stage then names the pin's cell in $build/${target}_retry.txt and exits with
 # status 3, and the make rule runs it again from the same database with the signal wires of that cell and of its
 # neighbours removed too. On its last attempt (ECO_LAST_ATTEMPT=1) it removes every signal wire and routes the
 # block from its guides, keeping the clock nets' wires
 source $::env(FLOW_SETUP)
 set_thread_count $threads
-read_db $build/eco_grt.odb
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco_route"}]
+read_db $build/${target}_grt.odb
 set block [ord::get_db_block]
 source flow/corners.tcl
 source flow/eco_neighbours.tcl
-set report $build/reports/eco_route.rpt
+set report $build/reports/$target.rpt
 
-set retry_file $build/eco_route_retry.txt
+set retry_file $build/${target}_retry.txt
 set named {}
 if {[file exists $retry_file]} {
     set channel [open $retry_file r]
@@ -44,7 +46,7 @@ if {[info exists ::env(ECO_LAST_ATTEMPT)] && $::env(ECO_LAST_ATTEMPT)} {
 # the router's own lines are kept, so that a pin without access can be named
 utl::teeStringBegin
 set failed [catch {
-    detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 8 -verbose 1
+    detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 8 -verbose 1
 } message]
 set text [utl::teeStringEnd]
 if {$failed} {
@@ -75,7 +77,7 @@ note "unrouted_nets $unrouted"
 if {$unrouted} {
     error "$unrouted nets have no wire"
 }
-write_db $build/eco_route.odb
+write_db $build/$target.odb
 
 # timing on the new wires, after the database is written
 # the extraction drops the router's patches from this session's database, which is not written again
@@ -86,9 +88,9 @@ read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco_route.spef
+write_spef $build/$target.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_route.spef
+    read_spef -corner $corner $build/$target.spef
 }
 report_slack "routed again, extracted"
 foreach command {

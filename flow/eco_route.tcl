@@ -1,6 +1,13 @@
 source $::env(FLOW_SETUP)
 set_thread_count $threads
-read_db $build/eco.odb
+# the stage runs twice. The routing ECO (eco_route) starts from the threshold swaps on the routed database. The
+# design-rule pass (eco_fix, ECO_RULES=1) starts from the routing ECO's own wires and extraction and repairs only
+# slew, capacitance, fanout and hold: the nets that the routing ECO routed again came out longer than the
+# estimates that its repairs used, and in the clean rebuild 7 pins ended over the slew limit at SS
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "eco"}]
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco_route"}]
+set rules_only [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES)}]
+read_db $build/$source.odb
 set block [ord::get_db_block]
 
 source flow/corners.tcl
@@ -10,15 +17,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 
-set report $build/reports/eco_route.rpt
+set report $build/reports/$target.rpt
 file delete $report
 
 # parasitics of the routed wires
-# the extraction of the threshold-swap stage, made on its own copy of the routed database, since extract_parasitics
-# drops the router's patches from the database it runs on. A swap changes no net, so the names still match; a net
-# that this stage changes is estimated from its placement until it is routed again
+# the extraction of the stage before (the threshold swaps, or the routing ECO's detailed route), made on its own copy
+# of the routed database, since extract_parasitics drops the router's patches from the database it runs on. A swap
+# changes no net, so the names still match; a net that this stage changes is estimated from its placement until it
+# is routed again
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco.spef
+    read_spef -corner $corner $build/$source.spef
 }
 report_slack "routed, extracted, thresholds swapped"
 
@@ -28,7 +36,7 @@ report_slack "routed, extracted, thresholds swapped"
 # so every kept net keeps its extracted wire and a changed net is estimated from its placement
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco.spef
+    read_spef -corner $corner $build/$source.spef
 }
 report_slack "placement estimate under the extraction"
 
@@ -88,33 +96,45 @@ foreach bterm [$block getBTerms] {
     }
 }
 note "[llength $unbuffered] ports without a buffer: [lsort $unbuffered]"
-foreach name $buffered {
-    set_dont_touch [get_nets $name]
+if {$rules_only && [llength $unbuffered]} {
+    error "the design-rule pass found ports without a buffer, which the routing ECO buffers"
 }
-set before [llength [$block getInsts]]
-# the buffer is as strong as the outside driver that the port budgets assume, since it drives the wire that
-# the outside driver did
-buffer_ports -inputs -outputs -max_utilization $utilization -buffer_cell BUFx4_ASAP7_75t_L
-set added [expr {[llength [$block getInsts]] - $before}]
-note "$added port buffers inserted"
-if {$added != [llength $unbuffered]} {
-    error "buffer_ports added $added buffers for [llength $unbuffered] ports without one"
+if {!$rules_only} {
+    foreach name $buffered {
+        set_dont_touch [get_nets $name]
+    }
+    set before [llength [$block getInsts]]
+    # the buffer is as strong as the outside driver that the port budgets assume, since it drives the wire that
+    # the outside driver did
+    buffer_ports -inputs -outputs -max_utilization $utilization -buffer_cell BUFx4_ASAP7_75t_L
+    set added [expr {[llength [$block getInsts]] - $before}]
+    note "$added port buffers inserted"
+    if {$added != [llength $unbuffered]} {
+        error "buffer_ports added $added buffers for [llength $unbuffered] ports without one"
+    }
+    foreach name $buffered {
+        unset_dont_touch [get_nets $name]
+    }
+    report_slack "after port buffers"
 }
-foreach name $buffered {
-    unset_dont_touch [get_nets $name]
-}
-report_slack "after port buffers"
 
 # design rules on the extracted wires
 # long return crossbar nets and the clone test enables kept their slew through two repairs on the global-route
 # estimate, since the routed wires are longer than the estimate. The margin covers the nets that are routed again
-# beside a changed cell: with 10%, a 99 um return net came out of that route at 341 ps against 320
-repair_design -slew_margin 20 -cap_margin 20 -max_utilization $utilization
+# beside a changed cell: with 10%, a 99 um return net came out of that route at 341 ps against 320. With 20%, the
+# slew buffers' own nets and the nets routed again beside them came out of the routing ECO at up to 347 ps, 36%
+# over the 256 ps that the margin aims at, so the design-rule pass, whose new nets are estimated the same way,
+# aims at 224 ps
+set rules_margin [expr {$rules_only ? 30 : 20}]
+repair_design -slew_margin $rules_margin -cap_margin $rules_margin -max_utilization $utilization
 report_slack "after design repair"
 
 # setup, for what the port buffers and the design repair cost
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $utilization
-report_slack "after setup repair"
+# the design-rule pass leaves setup to the threshold swaps that follow it, which need no new wire
+if {!$rules_only} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $utilization
+    report_slack "after setup repair"
+}
 
 # hold at both corners
 unset_dont_use $hold_cells
@@ -182,4 +202,4 @@ global_connect
 
 # the detailed route follows in flow/eco_droute.tcl, which starts again from this database when the router
 # names a pin without access
-write_db $build/eco_grt.odb
+write_db $build/${target}_grt.odb

@@ -12,13 +12,14 @@ ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_droute.tcl flow/eco_neighbours.tc
 # attempts of the ECO's detailed route; the last one routes every signal net again from its guide
 ECO_ROUTE_ATTEMPTS ?= 4
 
-.PHONY: cts grt route eco eco-route eco-swap
+.PHONY: cts grt route eco eco-route eco-fix eco-swap
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 eco-route: $(BUILD)/eco_route.odb
+eco-fix: $(BUILD)/eco_fix.odb
 eco-swap: $(BUILD)/eco_swap.odb
 
 $(BUILD)/cts.md5: FORCE
@@ -34,6 +35,9 @@ $(BUILD)/eco.md5: FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 $(BUILD)/eco_route.md5: FORCE
+	$(call stamp,$(ECO_ROUTE_INPUTS))
+
+$(BUILD)/eco_fix.md5: FORCE
 	$(call stamp,$(ECO_ROUTE_INPUTS))
 
 $(BUILD)/eco_swap.md5: FORCE
@@ -52,27 +56,40 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.md5
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.md5
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > /dev/null
 
-# port buffers, design rules, setup and hold on the extracted wires; the changed nets are routed again and the
-# router keeps every other wire. When the router stops on a pin without access (DRT-1231), flow/eco_droute.tcl
-# names the pin's cell and exits with 3, and it runs again from the same global route with that cell's
-# surroundings cleared too
-$(BUILD)/eco_route.odb: $(BUILD)/eco.odb $(BUILD)/eco_route.md5
-	THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/eco_route.tcl > /dev/null
-	@rm -f $(BUILD)/eco_route_retry.txt $@
+# the ECO's detailed route, on the global route that flow/eco_route.tcl wrote for the stage $(1). When the router
+# stops on a pin without access (DRT-1231), flow/eco_droute.tcl names the pin's cell and exits with 3, and it runs
+# again from the same global route with that cell's surroundings cleared too
+define eco_droute
+	@rm -f $(BUILD)/$(1)_retry.txt $@
 	@for attempt in `seq $(ECO_ROUTE_ATTEMPTS)`; do \
 	    last=`test $$attempt -eq $(ECO_ROUTE_ATTEMPTS) && echo 1 || echo 0`; \
-	    echo "ECO detailed route, attempt $$attempt"; \
-	    ECO_LAST_ATTEMPT=$$last THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
-	        -log $(BUILD)/logs/eco_droute_$$attempt.log flow/eco_droute.tcl > /dev/null; \
+	    echo "$(1): ECO detailed route, attempt $$attempt"; \
+	    ECO_TARGET=$(1) ECO_LAST_ATTEMPT=$$last THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
+	        -log $(BUILD)/logs/$(1)_droute_$$attempt.log flow/eco_droute.tcl > /dev/null; \
 	    status=$$?; \
 	    test $$status -eq 3 || exit $$status; \
 	done; \
-	echo "the ECO's detailed route stopped on a pin without access in all $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+	echo "$(1): the ECO's detailed route stopped on a pin without access in all $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+endef
+
+# port buffers, design rules, setup and hold on the extracted wires; the changed nets are routed again and the
+# router keeps every other wire
+$(BUILD)/eco_route.odb: $(BUILD)/eco.odb $(BUILD)/eco_route.md5
+	ECO_SOURCE=eco ECO_TARGET=eco_route THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
+	    -log $(BUILD)/logs/eco_route.log flow/eco_route.tcl > /dev/null
+	$(call eco_droute,eco_route)
+
+# design rules and hold again, on the routing ECO's own extracted wires, which came out longer than the estimates
+# that its repairs used; only the nets that this pass changes are routed again
+$(BUILD)/eco_fix.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_fix.md5
+	ECO_SOURCE=eco_route ECO_TARGET=eco_fix ECO_RULES=1 THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
+	    -log $(BUILD)/logs/eco_fix.log flow/eco_route.tcl > /dev/null
+	$(call eco_droute,eco_fix)
 
 # threshold swaps again on the wires of the routing ECO, for setup and slew, clear of the hold paths, since no
 # hold repair follows
-$(BUILD)/eco_swap.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_swap.md5
-	ECO_SOURCE=eco_route ECO_TARGET=eco_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
+$(BUILD)/eco_swap.odb: $(BUILD)/eco_fix.odb $(BUILD)/eco_swap.md5
+	ECO_SOURCE=eco_fix ECO_TARGET=eco_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
 	    $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_swap.log flow/eco.tcl > /dev/null
 
 FINAL_INPUTS = flow/final.tcl $(FLOW_SETUP)
