@@ -79,8 +79,11 @@ $(BUILD)/eco_route.odb: $(BUILD)/eco.odb $(BUILD)/eco_route.md5
 	    -log $(BUILD)/logs/eco_route.log flow/eco_route.tcl > /dev/null
 	$(call eco_droute,eco_route)
 
-# design rules and hold again, on the routing ECO's own extracted wires, which came out longer than the estimates
-# that its repairs used; only the nets that this pass changes are routed again
+# design rules and hold again, on the routing ECO's own extracted wires; a trial stage outside the chain
+# in the release run it buffered 335 nets and added 72 hold buffers, and routing its 776 changed nets and 10,135
+# nets of neighbouring cells again made the long crossbar nets longer: 51 pins over the slew limit at SS (worst
+# 495 ps) against 25 before it, and hold -4.1 ps at FF (runs/release.rst). The threshold swaps read the routing
+# ECO's database
 $(BUILD)/eco_fix.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_fix.md5
 	ECO_SOURCE=eco_route ECO_TARGET=eco_fix ECO_RULES=1 THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
 	    -log $(BUILD)/logs/eco_fix.log flow/eco_route.tcl > /dev/null
@@ -88,8 +91,8 @@ $(BUILD)/eco_fix.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_fix.md5
 
 # threshold swaps again on the wires of the routing ECO, for setup and slew, clear of the hold paths, since no
 # hold repair follows
-$(BUILD)/eco_swap.odb: $(BUILD)/eco_fix.odb $(BUILD)/eco_swap.md5
-	ECO_SOURCE=eco_fix ECO_TARGET=eco_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
+$(BUILD)/eco_swap.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_swap.md5
+	ECO_SOURCE=eco_route ECO_TARGET=eco_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
 	    $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_swap.log flow/eco.tcl > /dev/null
 
 FINAL_INPUTS = flow/final.tcl $(FLOW_SETUP)
