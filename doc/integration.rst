@@ -101,29 +101,29 @@ partners outside are clocked together. In scan shift both clocks run at
      - Mean (ps)
    * - ``clk``
      - SS
-     - 241
-     - 398
-     - 349
+     - 240
+     - 395
+     - 348
    * - ``clk``
      - TT
-     - 182
-     - 319
+     - 181
+     - 317
      - 263
    * - ``clk``
      - FF
-     - 149
-     - 274
+     - 148
+     - 273
      - 216
    * - ``ring_clk``
      - SS
      - 107
      - 124
-     - 133
+     - 132
    * - ``ring_clk``
      - TT
      - 79
      - 93
-     - 98
+     - 97
    * - ``ring_clk``
      - FF
      - 64
@@ -132,8 +132,8 @@ partners outside are clocked together. In scan shift both clocks run at
 
 Shortest and longest are the models' clock-tree paths, the larger of rise
 and fall, from the committed views, which ``make views`` built from the
-final database of the run in ``runs/eco.rst`` (tree and route of the trunk
-run, ECO of commit 2be8e5f) and its extracted parasitics. The mean is the
+final database of the release run (``runs/release.rst``, flow of commit
+d62605d) and its extracted parasitics. The mean is the
 mean clock arrival at the register clock pins that ``signoff`` reports for
 the same database. At every corner the mean for ``ring_clk`` lies a few
 picoseconds above the models' longest path. The cause of that difference
@@ -258,35 +258,35 @@ while the block is clocked in that mode.
      - Clock to output, SS (ps)
      - Clock to output, FF (ps)
    * - Host ports
-     - 209
-     - 159
-     - 479 to 822
-     - 291 to 485
+     - 210
+     - 157
+     - 477 to 826
+     - 288 to 476
    * - Flush interface
-     - 60
-     - 129
-     - 472 to 702
-     - 284 to 393
+     - 67
+     - 127
+     - 466 to 700
+     - 283 to 391
    * - Pass-through bus
-     - 17
-     - 165
-     - 428 to 567
-     - 259 to 370
+     - 25
+     - 163
+     - 426 to 568
+     - 258 to 370
    * - Register ring
-     - 359
+     - 360
      - 38
      - 263 to 353
-     - 149 to 188
+     - 149 to 187
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - -54
-     - 159
-     - 519 to 654
-     - 335 to 455
+     - -43
+     - 158
+     - 519 to 651
+     - 336 to 453
    * - ``scan_in[8]``, ``scan_out[8]``
-     - 14
+     - 13
      - 27
-     - 276
-     - 174
+     - 270
+     - 169
 
 .. end of the timing at the pins
 
@@ -301,11 +301,11 @@ in ``views/``.
 
 With L the mean insertion delay, an input meets its budget when its setup
 plus L is within the inside budget, and an output when its clock-to-output
-less L is. At SS, L is 349 ps for ``clk`` and 133 ps for ``ring_clk``
-(signoff's clock arrival figures of the run in ``runs/eco.rst``), and every
-group meets its budget. The host inputs have the least room
-(209 + 349 = 558 ps against 611), and the host and flush outputs next
-(822 - 349 = 473 ps against 611, 702 - 349 = 353 ps against 491). At FF, L
+less L is. At SS, L is 348 ps for ``clk`` and 132 ps for ``ring_clk``
+(signoff's clock arrival figures of the release run, ``runs/release.rst``),
+and every group meets its budget. The host inputs have the least room
+(210 + 348 = 558 ps against 611), and the host and flush outputs next
+(826 - 348 = 478 ps against 611, 700 - 348 = 352 ps against 491). At FF, L
 is 216 ps for ``clk`` and 78 ps for ``ring_clk``, and every hold constraint
 is below the L of its clock, so an outside register clocked with the
 block's port registers holds its data long enough. Every input and output
@@ -328,7 +328,7 @@ every chain inverts and its contents are checked on the netlist and never
 in the RTL. The chain order is that of the delivered netlist. No chain ends
 on the first stage of a synchronizer.
 
-.. list-table:: Scan chains of the final database of the run in runs/eco.rst
+.. list-table:: Scan chains of the final database of the release run (runs/release.rst)
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -394,8 +394,8 @@ dense over the whole outline.
    * - ``VDD``
      - 1.59% (11.1 mV)
      - 3%
-     - Whole sign-off run of ``runs/eco.rst``, on the final database of
-       the ECO of commit 2be8e5f
+     - Whole sign-off run of the release run (``runs/release.rst``), on
+       the final database of the flow of commit d62605d
    * - ``VSS``
      - 1.76% (12.3 mV)
      - 3%
@@ -505,8 +505,9 @@ input's driving cell, the clock port's too, into every arc.
 models. ``signoff`` rebuilds nothing, but its ``rebuilt`` check holds those
 copies equal to the ones that ``make views`` has just built, the Liberty
 figures within 1% or 0.5 ps. The committed copies were built from the
-final database of the run in ``runs/eco.rst`` (ECO of commit 2be8e5f on the
-trunk run's route), which is not signed off. ``make signoff`` copies the
+final database of the release run (``runs/release.rst``, flow of commit
+d62605d), which is not signed off: electrical stays open on seven slew pins.
+``make signoff`` copies the
 views that it builds into ``views/`` before its sign-off run, and a release
 commits them with the run's figures.
 

@@ -37,6 +37,10 @@ The ECO now has three stages, each saving a database.
        for the last slew misses, leaving alone every cell on a hold path with
        less than 10 ps of slack, since no hold repair follows.
 
+A design-rule pass between the routing ECO and the last swap (``eco_fix``)
+was tried in the release run and made slew worse, so it stays outside the
+chain (``release.rst``).
+
 Kept wires and the router's patches
 -----------------------------------
 

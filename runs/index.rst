@@ -8,8 +8,8 @@ after synthesis and include the 24 macros. Hold is judged only
 after the clock tree, and overflow and DRC only after routing, so those
 columns stay empty until then. Area is the placed standard-cell and macro
 area. The routed layout picture of the newest run is ``runs/final.png`` (the
-ECO run), and the global-route guide density of the trunk run, whose
-global route it keeps, is ``runs/congestion.png``.
+release run), and ``runs/congestion.png`` is the global-route guide density
+of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +377,36 @@ global route it keeps, is ``runs/congestion.png``.
      - 76,116
      -
      - `eco.rst <eco.rst>`_
+   * - release run, design-rule pass
+     - 2ee91eb
+     - ``make signoff`` from an empty build folder in a clean clone, through the trial design-rule pass (``eco_fix``); stopped at the start of its sign-off run
+     - +10.4 after the last threshold swap (flow extraction)
+     - 0
+     - +6.4 (SS), -4.1 (FF), flow extraction
+     - 0
+     - 0 router markers; 51 slew pins at SS, worst 495 ps
+     - 76,092
+     -
+     - `release.rst <release.rst>`_
+   * - release run
+     - d62605d (release 1.0)
+     - ``make signoff`` again in the same clone from the last threshold swap on: views, whole ``signoff run --record`` (SIGNOFF OPEN, 27 passed, electrical open) and the own checks (clock skew fails)
+     - +13.4 (SS, signoff)
+     - 0
+     - +5.1 (SS), +0.6 (FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 76,092
+     - 28,071
+     - `release.rst <release.rst>`_
+   * - design-rule pass without neighbours, 20%
+     - d62605d with a trial copy of ``flow/eco_route.tcl``
+     - the pass on a copy of the release build's routing ECO, routing only its changed nets, no sign-off run
+     - -8.5 before a threshold swap (flow extraction)
+     - -12
+     - +6.4 (SS), +5.0 (FF), flow extraction
+     - 0
+     - 0 router markers; 18 slew pins at SS, worst 347 ps
+     - 76,092
+     -
+     - `release.rst <release.rst>`_

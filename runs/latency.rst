@@ -19,7 +19,7 @@ is the largest latency seen.
      - Bound
      - RTL
      - Synthesized netlist
-     - Final netlist, ECO run
+     - Final netlist, release run
    * - Bank 0
      - 7
      - 7
@@ -95,13 +95,13 @@ Runs
        ``synth/test=latency`` from three random starts and from all ones,
        each with the figures of the RTL column
    * - Final netlist
-     - The final database of the ECO run (``eco.rst``: trunk route, ECO of
-       commit 2be8e5f), RTL of 1fb6a38, with the testbench of the RTL
-       column
-     - The gatesim check of the sign-off run in ``eco.rst``, items
-       ``final/test=latency`` from three random starts and from all ones,
-       each with the figures of the RTL column, the conflict figure
-       included
+     - The final database of the release run (``release.rst``: ``make
+       signoff`` from an empty build folder, flow of commit d62605d), RTL
+       of 1fb6a38, with the testbench of the RTL column
+     - The gatesim check of the whole sign-off run in ``release.rst``,
+       items ``final/test=latency`` from three random starts and from all
+       ones, each with the figures of the RTL column, the conflict figure
+       (11) included
 
 The RTL changes between 9842c2b and 1fb6a38 add resets and remove registers
 that held constants or copies of other registers. They change no cycle that

@@ -1,0 +1,260 @@
+Release run
+===========
+
+``make signoff THREADS=8`` was started in a clean clone of main at commit
+2ee91eb, with an empty build folder, on one machine with nothing else
+running but a CI rehearsal during the global route. That commit put a
+design-rule pass (``eco_fix``) into the ECO chain between the routing ECO
+and the last threshold swap, and emptied ``signoff/pending``. The pass made
+slew and hold worse, so its run was stopped at the start of its sign-off
+run. Commit d62605d takes the pass out of the chain again. In the same
+clone, updated to d62605d, ``eco_swap.odb``, ``final.odb`` and
+``final.gds`` were removed and ``make signoff THREADS=8`` was run once
+more: it rebuilt the last threshold swap, fill, the GDS, the views and the
+pictures and ran the whole sign-off and the own checks. So every stage was
+built by ``make`` from committed files in one build folder that started
+empty, but in two commands. No flow input of the stages up to the routing
+ECO differs between the two commits.
+
+Stages up to the routing ECO
+----------------------------
+
+Every stage repeated the clean rebuild on the earlier machine
+(``eco.rst``): the global route ended with no overflow, setup +3.02 ps at
+SS and hold +9.75 ps at FF after its repairs. The detailed route went from
+51,539 markers after its first iteration to 0 after the last (28.5
+minutes on 14 threads, 19.9 GB). The first threshold swap made 630 cells
+SLVT (setup -55.90 to +20.67 ps at SS, hold -5.80 ps at FF). The routing ECO
+buffered the 64 ports that met logic, repaired design rules, setup and hold
+(421 cells added or resized) and cleared 784 changed nets and 8,152 nets of
+4,258 neighbouring cells.
+
+The make rule's retry ran end to end for the first time. The first attempt
+of the ECO's detailed route stopped on the same pin as before:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bank4/drain_tag\[16\]$_DFF_P_/SI does not have access point
+
+The step named the cell and exited with status 3, and the rule started the
+second attempt with that cell's surroundings cleared. It went from 50,401
+markers after its first iteration to 0 after the last, in 20 minutes. On the
+stage's own extraction setup was -8.54 ps at SS and hold +0.61 ps at FF, with
+25 pins over the slew limit at SS, worst ``u_port_a/_17429_/B`` at 392 ps.
+
+Design-rule pass (trial, out of the chain)
+------------------------------------------
+
+The pass read the routing ECO's database and extraction and repaired only
+design rules and hold, with 30% margins (aim 224 ps), leaving setup to the
+threshold swaps after it (``flow/eco_route.tcl`` with ``ECO_RULES=1``). It
+found 406 slew violations against that aim and inserted 335 buffers in 380
+nets and resized 28 cells. The resized drivers took hold at FF to -29.2
+ps, and the hold repair inserted 72 buffers for 74 endpoints. In all 435
+cells were added or resized, and 776 changed nets and 10,135 nets of 4,958
+neighbouring cells were cleared. The first attempt of its detailed route
+stopped on ``u_flush/fl_mask[0]`` (DRT-1231, SE pin); the second went from
+61,239 markers to 0 in 22.5 minutes.
+
+.. list-table:: Own extraction of the flow, one process corner
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - slew pins over at SS
+   * - after the routing ECO's route
+     - -8.54
+     - +5.07
+     - +0.61
+     - 25, worst 392 ps
+   * - after the design-rule pass's route
+     - -3.51
+     - +6.37
+     - -4.05 (TNS -40.6)
+     - 51, worst 495 ps
+   * - after the last threshold swap on it
+     - +10.38
+     - +6.37
+     - -4.05
+     - 37, worst 479 ps
+
+The worst nets after the pass kept their driver and loads; only their wires
+changed, since they belong to neighbouring cells. Their total capacitance in
+the two extractions:
+
+.. list-table:: Nets routed again as neighbours (SPEF total capacitance, fF)
+   :header-rows: 1
+
+   * - net
+     - driver
+     - after the routing ECO
+     - after the design-rule pass
+   * - ``net11033`` (loads ``u_rsp_xbar/_6752_``, ``_4906_``)
+     - ``BUFx3``
+     - 25.9
+     - 44.6
+   * - ``u_rsp_xbar/net10882``
+     - ``BUFx3``
+     - 25.8
+     - 38.4
+   * - ``net11481``
+     - ``BUFx2``
+     - 28.3
+     - 39.1
+   * - ``u_port_a/net8403``
+     - ``BUFx10`` (SLVT)
+     - 37.6
+     - 45.2
+
+So the cause is the clearing of neighbour nets: a long return crossbar net
+whose wire is removed is routed again around the wires that stay, and came
+out 20% to 72% heavier. The same happens in the routing ECO, on fewer nets.
+The pass was taken out of the chain (d62605d); ``make eco-fix`` still builds
+it, outside the chain.
+
+Release chain
+-------------
+
+After d62605d the last threshold swap reads the routing ECO's database
+again, as in the clean rebuild. It repeated that rebuild: 111 cells swapped
+for setup (+10.44 ps at SS on its own extraction), then 15 pins over the
+slew limit at SS, 10 drivers swapped to SLVT, 7 pins left, worst
+``u_port_a/_17429_/B`` at 347.4 ps. Fill, the GDS, the views and the
+pictures followed (``runs/final.png``; ``runs/congestion.png`` is the
+global route of the same build).
+
+Stage times on this machine: synthesis 53 s, power grid 62 s, global
+placement 7.6 min, detailed placement 46 s, clock tree 6.9 min, global route
+25 min (beside a CI rehearsal), detailed route 28.5 min on 14 threads, first
+threshold swap 3.1 min, routing ECO 6.0 min, its detailed route 15.3 min to
+the stop and 20.0 min for the second attempt, last threshold swap 2.9 min,
+views 6.5 min. The trial pass took 5.9 min, 8.1 min to its stop and 22.6
+min.
+
+Sign-off
+--------
+
+``signoff run signoff/kenai_wcu.toml -j 8 --record`` inside ``make
+signoff`` (excerpt in ``release_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN kenai_wcu (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check found no locked limits next to the clone and compared
+nothing; ``make lock`` passes in the working checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - result
+   * - slack
+     - PASS, 42 of 42. Setup +13.4 ps at SS (``pb_req_addr[21]`` to
+       ``u_port_b/head_line[2]``), +167.7 at TT, +237.8 at FF; hold +5.1 ps
+       at SS, +10.1 at TT, +0.6 at FF; the shift mode the same for hold
+   * - electrical
+     - OPEN, 7 of 13. Slew: 7 pins over at SS (worst ``u_port_a/_17429_/B``
+       347.4 ps), 9 at TT and 10 at FF (worst ``load_slew1907/A`` 327.1 and
+       346.4 ps), both modes. Capacitance and port buffers pass
+   * - clocks
+     - PASS, 16 of 16. Port registers within 40.3 ps of the mean (348.1 ps)
+       at SS against 58.8; clock-pin slew 25.9 ps at TT
+   * - routing, drc, lvs
+     - PASS: no open, short or router violation, 258 deck rules clean,
+       LVS clean with the macros as their LEF pins
+   * - ir
+     - PASS: 1.59% on VDD, 1.76% on VSS (estimate, typical-only macro
+       views)
+   * - power
+     - PASS: 131.6 mW at TT on the workload test, 105.2 mW of it in the
+       macros (estimate)
+   * - bench, coverage, mutants, gatesim
+     - PASS: 16 bench items; coverage passes; mutants 30 of 30 caught, 20
+       of 20 in control logic (the flush capture mutant and three control
+       mutants set aside by the tool's rule); the gate-level bench passes
+       every test on the synthesized and the final netlist, with read-hit
+       latency 7 on every bank and forwarded, 11 under conflict
+   * - the other checks
+     - PASS: design, size, equiv, rtl, structure, crossings, placement,
+       macros, grid, corners, parasitics, sdc, constrained, exceptions,
+       rebuilt, goals (die 47,787 um2 against 47,788)
+
+Own checks of ``make signoff`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``check-floorplan-final``
+     - PASS: 60.0% placed, 16,302 scan flops on nine chains, every rule
+   * - ``check-scan-final``
+     - PASS: every one of the nine chains shifts its pattern, 0 bits wrong
+   * - ``check-vt-final``
+     - PASS: 0.94% SLVT of 91,280 cells against 32%
+   * - ``check-xprop``
+     - PASS: every control output known after reset
+   * - ``check-clock-final``
+     - FAIL: ``clk`` spread 98.9 ps across 16,182 register clock pins
+       (insertion 305.3 to 404.1 ps, mean 348.1) against the 60 ps target
+
+``make signoff`` therefore ended with status 2, from ``check-clock-final``.
+
+``signoff run signoff/kenai_wcu.toml --release`` was started on the same build folder; its result is not in this commit.
+
+Attempts at the slew misses
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - #
+     - change
+     - result on the routed database
+   * - 1
+     - Routing ECO repairs design rules with 20% margins instead of 10%
+       (5a60695)
+     - Clean rebuild and this run: 7 pins at SS, 347.4 ps (``eco.rst``)
+   * - 2
+     - The last threshold swap makes the drivers of the pins over the limit
+       SLVT (2be8e5f)
+     - Takes the own extraction's 15 pins at SS to 7 here, with 10 drivers
+       swapped
+   * - 3
+     - Design-rule pass on the routing ECO's extraction, 30% margins, with
+       neighbour nets cleared (2ee91eb)
+     - Worse: 51 pins at SS, 495 ps, hold -4.1 ps at FF (own extraction);
+       out of the chain
+   * - 4
+     - The same pass with 20% margins, clearing only its changed nets (trial,
+       below)
+     - 18 pins at SS, 347.3 ps, hold +5.0 ps at FF before a threshold swap
+       (own extraction)
+   * - 5
+     - The same pass with 30% margins, clearing only its changed nets
+       (trial, below)
+     - not ended when this commit was made
+
+Trials 4 and 5 ran after the release run from copies of its build folder,
+on a copy of ``flow/eco_route.tcl`` whose design-rule pass clears no
+neighbour net (in place of ``eco_neighbours`` with 1.5 um), driven by a
+script that runs the pass and the detailed-route attempts as the make rule
+does, on 6 threads. Neither form is committed, and neither went through
+fill, the views or a sign-off run.
+
+Trial 4 (20%) found 77 slew violations against 256 ps, inserted 27 buffers
+in 74 nets, resized 3 cells and inserted 66 hold buffers (96 cells, 185
+nets cleared, no neighbour). Its first route attempt stopped on the same
+``u_flush/fl_mask[0]`` SE pin; the second went from 1,357 markers to 0.
+No kept net grew, and the 392 ps pin went, but 18 pins stayed over at SS,
+most on ``net1908``: a ``BUFx24`` slew buffer that drives 35 scan-enable
+loads of ``u_port_b``, at 347 ps before and after the pass. The repair left
+that net alone; that its buffering judges the wire from the placement
+estimate, under which the net meets 256 ps, is the likely cause and was not
+checked.
