@@ -389,7 +389,7 @@ of the same run.
      -
      - `release.rst <release.rst>`_
    * - release run
-     - d62605d (release 1.0)
+     - d62605d (release candidate)
      - ``make signoff`` again in the same clone from the last threshold swap on: views, whole ``signoff run --record`` (SIGNOFF OPEN, 27 passed, electrical open) and the own checks (clock skew fails)
      - +13.4 (SS, signoff)
      - 0

@@ -13,11 +13,17 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 The picture is the final database of the release run (macros dark,
 standard cells light, pins red).
 
-## Release 1.0
+## Release candidate
 
-Release 1.0 is commit d62605d. `make signoff` built it in a clean clone
-with an empty build folder and ran the whole sign-off and the own checks
-on it (runs/release.rst); the commits after it add the run's records, the
+Release 1.0 has not been made. Its candidate is commit d62605d. `make
+signoff` built it in a clean clone that started with an empty build folder
+and ran the whole sign-off and the own checks on it (runs/release.rst), but
+in two commands: the first, at 2ee91eb, ran every stage through a trial
+ECO stage and was stopped at the start of its sign-off run; the second, at
+d62605d, ran from the last threshold swap on. No flow input of the stages
+before that swap differs between the two commits. Release 1.0 is named once
+one `make signoff` in one command has built the release commit from an
+empty build folder. The commits after d62605d add the run's records, the
 views that it built and these documents, and change no flow input.
 
 The block is **not signed off**. The whole sign-off run ends SIGNOFF OPEN,
@@ -156,8 +162,8 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 
 ## Status
 
-The design is not signed off. Release 1.0 is commit d62605d, with
-electrical open and the clock skew target missed. RTL freeze was declared
+The design is not signed off, and release 1.0 has not been made; its
+candidate, d62605d, has electrical open and misses the clock skew target. RTL freeze was declared
 at the RTL of commit 9842c2b. Three RTL changes since then each come from
 the rtl check of `signoff` (runs/closure.rst, RTL pairing), and the bench
 and mutants were run again on them. The outline is the one fixed at
