@@ -205,7 +205,16 @@ Own checks of ``make signoff`` on the final database:
 
 ``make signoff`` therefore ended with status 2, from ``check-clock-final``.
 
-``signoff run signoff/kenai_wcu.toml --release`` was started on the same build folder; its result is not in this commit.
+``signoff run signoff/kenai_wcu.toml --release -j 8`` on the same build
+folder (its own output folder) fails, as it must while an item is open,
+since the release bars take no pending row:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kenai_wcu (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, levels, faults
+
+Its ``record`` check passed 32 of 32 items against the figures that the
+run with ``--record`` wrote into ``runs/signoff.csv``.
 
 Attempts at the slew misses
 ---------------------------
