@@ -410,3 +410,14 @@ of the same run.
      - 76,092
      -
      - `release.rst <release.rst>`_
+   * - design-rule pass without neighbours, 30%
+     - d62605d with a trial copy of ``flow/eco_route.tcl``
+     - the pass on a copy of the release build's routing ECO, routing only its changed nets; the router crashed (segmentation fault) in the second attempt, twice, on 6 and on 8 threads
+     - -8.2 after repair (placement estimate under the extraction)
+     -
+     - +5.0 (FF), estimate
+     -
+     - 491 router markers after the second iteration, then the crash
+     - 76,092
+     -
+     - `release.rst <release.rst>`_

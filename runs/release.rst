@@ -248,7 +248,7 @@ Attempts at the slew misses
    * - 5
      - The same pass with 30% margins, clearing only its changed nets
        (trial, below)
-     - not ended when this commit was made
+     - The router crashed (segmentation fault) in the second attempt, twice at the same point; no result
 
 Trials 4 and 5 ran after the release run from copies of its build folder,
 on a copy of ``flow/eco_route.tcl`` whose design-rule pass clears no
@@ -267,3 +267,22 @@ loads of ``u_port_b``, at 347 ps before and after the pass. The repair left
 that net alone; that its buffering judges the wire from the placement
 estimate, under which the net meets 256 ps, is the likely cause and was not
 checked.
+
+Trial 5 (30%) repeated the committed pass's repairs exactly (406 slew
+violations, 335 buffers in 380 nets, 28 resized, 72 hold buffers, 435
+cells; hold +5.04 ps at FF on the estimate) and cleared its 776 changed
+nets and no neighbour. Its first route attempt stopped on the same
+``u_flush/fl_mask[0]`` SE pin. The second, on 6 threads beside a CI
+rehearsal, went from 10,374 markers after its first iteration to 491 after
+its second and then crashed 10% into the third:
+
+.. code-block:: text
+
+   ./run_trial.sh: line 8: 23920 Segmentation fault      ECO_TARGET=eco_fix ECO_LAST_ATTEMPT=$last THREADS=6 ...
+
+The same attempt was run again from the same global route on 8 threads with
+nothing beside it. It repeated the 10,374 and 491 markers and crashed at
+the same point, 16 minutes in, so the crash repeats and does not depend on
+the thread count. The trial has no routed result. Its cause was not traced;
+its 380 buffered nets, which the 20% trial did not have, are the difference
+between the two trials.

@@ -192,8 +192,9 @@ Open, with their causes (`signoff/pending` has the row):
   neighbour nets again and long crossbar nets came out 20% to 72% heavier;
   it is the trial stage `make eco-fix`, outside the chain. The same pass
   clearing only its changed nets (a trial, not committed) left no kept net
-  heavier but 18 pins over, mostly one scan-enable net that the repair left
-  alone.
+  heavier but 18 pins over with 20% margins, mostly one scan-enable net
+  that the repair left alone; with 30% margins the router crashed in the
+  same place on two runs.
 - Clock skew: register clock pins spread 98.9 ps at SS against the 60 ps
   target (`make check-clock-final` fails, so `make signoff` ends with
   status 2). Port skew is met.
