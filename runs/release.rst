@@ -16,7 +16,7 @@ built by ``make`` from committed files in one build folder that started
 empty, but in two commands. No flow input of the stages up to the routing
 ECO differs between the two commits. The second command ran beside trials
 4 and 5 below, on 6 threads. An earlier start at 0c5d85c, which differs from
-2ee91eb only in ``signoff/pending``, was stopped in its power grid stage so
+2ee91eb only in ``signoff/pending``, was stopped 14 minutes in so
 that the pending list could be emptied first.
 
 Stages up to the routing ECO
