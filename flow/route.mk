@@ -9,10 +9,12 @@ ROUTE_INPUTS = flow/droute.tcl $(FLOW_SETUP)
 ECO_INPUTS = flow/eco.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl $(FLOW_SETUP) \
     $(FUNC_SDC)
+ECO_SLEW_INPUTS = flow/eco_slew.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl $(FLOW_SETUP) \
+    $(FUNC_SDC)
 # attempts of the ECO's detailed route; the last one routes every signal net again from its guide
 ECO_ROUTE_ATTEMPTS ?= 4
 
-.PHONY: cts grt route eco eco-route eco-fix eco-swap
+.PHONY: cts grt route eco eco-route eco-fix eco-swap eco-slew
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -21,6 +23,7 @@ eco: $(BUILD)/eco.odb
 eco-route: $(BUILD)/eco_route.odb
 eco-fix: $(BUILD)/eco_fix.odb
 eco-swap: $(BUILD)/eco_swap.odb
+eco-slew: $(BUILD)/eco_slew.odb
 
 $(BUILD)/cts.md5: FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -42,6 +45,9 @@ $(BUILD)/eco_fix.md5: FORCE
 
 $(BUILD)/eco_swap.md5: FORCE
 	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD)/eco_slew.md5: FORCE
+	$(call stamp,$(ECO_SLEW_INPUTS))
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl > /dev/null
@@ -95,6 +101,12 @@ $(BUILD)/eco_swap.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_swap.md5
 	ECO_SOURCE=eco_route ECO_TARGET=eco_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
 	    $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_swap.log flow/eco.tcl > /dev/null
 
+# a buffer on each net still near the slew limit, halfway to its far loads; only the split nets are routed again
+$(BUILD)/eco_slew.odb: $(BUILD)/eco_swap.odb $(BUILD)/eco_slew.md5
+	ECO_TARGET=eco_slew THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
+	    -log $(BUILD)/logs/eco_slew.log flow/eco_slew.tcl > /dev/null
+	$(call eco_droute,eco_slew)
+
 FINAL_INPUTS = flow/final.tcl $(FLOW_SETUP)
 GDS_INPUTS = flow/gds.py $(FLOW_SETUP)
 
@@ -109,7 +121,7 @@ $(BUILD)/final.md5: FORCE
 $(BUILD)/gds.md5: FORCE
 	$(call stamp,$(GDS_INPUTS))
 
-$(BUILD)/final.odb: $(BUILD)/eco_swap.odb $(BUILD)/final.md5
+$(BUILD)/final.odb: $(BUILD)/eco_slew.odb $(BUILD)/final.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.md5

@@ -26,6 +26,13 @@ one `make signoff` in one command has built the release commit from an
 empty build folder. The commits after d62605d add the run's records, the
 views that it built and these documents, and change no flow input.
 
+The flow after d62605d adds a last ECO stage, the slew splits (`make
+eco-slew`, `flow/eco_slew.tcl`). On a copy of the release candidate's
+build it split 20 nets and routed them again, and `signoff run --only
+electrical,slack,lvs` on the result passed every slew and capacitance item
+and 42 of 42 slack items (runs/slew-split.rst). The release run on that
+flow has not been made yet; the figures below are still the candidate's.
+
 The block is **not signed off**. The whole sign-off run ends SIGNOFF OPEN,
 with 27 checks passed and electrical open on seven slew pins, and
 `signoff run --release` fails, since an item is open. The own clock skew
@@ -106,7 +113,7 @@ three fit the machine side by side.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
 | `make cts`, `grt`, `route` | clock tree with repair, global route with design, setup and hold repair, detailed route |
-| `make eco`, `eco-route`, `eco-swap` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths |
+| `make eco`, `eco-route`, `eco-swap`, `eco-slew` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again |
 | `make eco-fix` | a trial stage outside the chain: design rules and hold again on the routing ECO's extracted wires, with the changed nets and their neighbours routed again; it made slew worse (runs/release.rst) |
 | `make final`, `gds` | fill and decap, and the GDS stream |
 | `make pictures` | the routed layout picture and the global-route guide density picture |
