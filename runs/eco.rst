@@ -14,7 +14,7 @@ stopped in it (Clean rebuild, below).
 Chain
 -----
 
-The ECO now has three stages, each saving a database.
+The ECO now has four stages, each saving a database.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,11 @@ The ECO now has three stages, each saving a database.
      - Extracts the new wires and swaps thresholds once more for setup and
        for the last slew misses, leaving alone every cell on a hold path with
        less than 10 ps of slack, since no hold repair follows.
+   * - ``eco_slew``
+     - Puts a buffer halfway between the driver and the far loads of each
+       net still within 10% of the slew limit at SS or FF, legalizes only
+       the new buffers and routes again only the split nets
+       (``slew-split.rst``).
 
 A design-rule pass between the routing ECO and the last swap (``eco_fix``)
 was tried in the release run and made slew worse, so it stays outside the

@@ -421,3 +421,14 @@ of the same run.
      - 76,092
      -
      - `release.rst <release.rst>`_
+   * - slew splits (trial 6)
+     - 3f77cfa
+     - ``flow/eco_slew.tcl`` and its detailed route on a copy of the release candidate's threshold swap, fill, GDS, ``signoff run --only electrical,slack,clocks,routing,lvs``
+     - +13.5 (SS, signoff)
+     - 0
+     - +5.5 (SS), +0.7 (FF), signoff
+     - 0
+     - 0 router markers; no slew pin over at any corner (signoff electrical)
+     - 76,092
+     -
+     - `slew-split.rst <slew-split.rst>`_

@@ -252,6 +252,13 @@ Attempts at the slew misses
      - The same pass with 30% margins, clearing only its changed nets
        (trial, below)
      - The router crashed (segmentation fault) in the second attempt, twice at the same point; no result
+   * - 6
+     - A last ECO stage after the threshold swap: a buffer halfway to the far
+       loads of each net within 10% of the limit, only the split nets
+       routed again (3f77cfa, trial on a copy of this build,
+       ``slew-split.rst``)
+     - 20 nets split; every slew and capacitance item passes at SS, TT and
+       FF, slack 42 of 42 (``signoff run --only``)
 
 Trials 4 and 5 ran after the release run from copies of its build folder,
 on a copy of ``flow/eco_route.tcl`` whose design-rule pass clears no

@@ -96,10 +96,15 @@ Trial
      - setup +10.36 ps at SS (+10.44 before), hold +5.47 ps at SS and +0.68
        ps at FF (+5.07 and +0.61 before); no pin over the slew,
        capacitance or fanout limit at SS or FF
-   * - ``signoff run --only electrical,slack,lvs`` after fill and the GDS
+   * - ``signoff run --only electrical,slack,clocks,routing,lvs`` after
+       fill and the GDS (17.8 minutes, 6 jobs)
      - electrical: every slew and capacitance item passes at SS, TT and
-       FF in both modes; its only failure is the pending row, which then
-       had nothing left under it. slack: 42 of 42. lvs: 7 of 7
+       FF in both modes, worst ``u_flush/_6823_/Y`` at 302.9 ps at SS, 264.6
+       at TT, 270.7 at FF; its only failure is the pending row, which then
+       had nothing left under it. slack: 42 of 42, setup +13.5 ps at SS,
+       +167.2 at TT, +237.0 at FF, hold +5.5 ps at SS, +10.1 at TT, +0.7 at
+       FF. clocks: 16 of 16, port skew 40.2 ps at SS against 58.8. routing:
+       5 of 5. lvs: 7 of 7
 
 The stage's global route and split are the same on 8 and on 14 threads
 (the database it writes has the same checksum). The trial went through

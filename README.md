@@ -29,8 +29,9 @@ views that it built and these documents, and change no flow input.
 The flow after d62605d adds a last ECO stage, the slew splits (`make
 eco-slew`, `flow/eco_slew.tcl`). On a copy of the release candidate's
 build it split 20 nets and routed them again, and `signoff run --only
-electrical,slack,lvs` on the result passed every slew and capacitance item
-and 42 of 42 slack items (runs/slew-split.rst). The release run on that
+electrical,slack,clocks,routing,lvs` on the result passed every slew and
+capacitance item, 42 of 42 slack items and the other three checks
+(runs/slew-split.rst). The release run on that
 flow has not been made yet; the figures below are still the candidate's.
 
 The block is **not signed off**. The whole sign-off run ends SIGNOFF OPEN,
