@@ -35,11 +35,13 @@ are built by ``make views`` from the block's final database.
    * - Corners of the views
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The block is not signed off yet. Its open misses, among them hold and setup
-slack, slew in the return crossbar and short M2 wire pieces missing from
-the GDS, are listed with their figures in the sign-off pending list. Every
-timing and power figure of the block rests on the SRAM macros' typical-only
-views and is an estimate.
+Release 1.0 is the flow of commit 3f77cfa. The whole sign-off run on its
+final database ended SIGNOFF PASS (``runs/release.rst``). The project's own
+clock skew target of 60 ps is missed: the register clock pins of ``clk``
+spread 109.5 ps at SS. The port registers stay within 40.3 ps of the mean,
+which is what the port budgets below rest on. Every timing and power figure
+of the block rests on the SRAM macros' typical-only views and is an
+estimate.
 
 Pins
 ----
@@ -102,28 +104,28 @@ partners outside are clocked together. In scan shift both clocks run at
    * - ``clk``
      - SS
      - 240
-     - 395
-     - 348
+     - 405
+     - 339
    * - ``clk``
      - TT
-     - 181
-     - 317
-     - 263
+     - 183
+     - 326
+     - 254
    * - ``clk``
      - FF
-     - 148
-     - 273
-     - 216
+     - 150
+     - 281
+     - 207
    * - ``ring_clk``
      - SS
      - 107
      - 124
-     - 132
+     - 133
    * - ``ring_clk``
      - TT
      - 79
-     - 93
-     - 97
+     - 92
+     - 98
    * - ``ring_clk``
      - FF
      - 64
@@ -132,8 +134,8 @@ partners outside are clocked together. In scan shift both clocks run at
 
 Shortest and longest are the models' clock-tree paths, the larger of rise
 and fall, from the committed views, which ``make views`` built from the
-final database of the release run (``runs/release.rst``, flow of commit
-d62605d) and its extracted parasitics. The mean is the
+final database of the release 1.0 run (``runs/release.rst``, flow of commit
+3f77cfa) and its extracted parasitics. The mean is the
 mean clock arrival at the register clock pins that ``signoff`` reports for
 the same database. At every corner the mean for ``ring_clk`` lies a few
 picoseconds above the models' longest path. The cause of that difference
@@ -258,35 +260,35 @@ while the block is clocked in that mode.
      - Clock to output, SS (ps)
      - Clock to output, FF (ps)
    * - Host ports
-     - 210
-     - 157
-     - 477 to 826
-     - 288 to 476
+     - 231
+     - 145
+     - 474 to 808
+     - 286 to 474
    * - Flush interface
-     - 67
+     - 82
      - 127
-     - 466 to 700
-     - 283 to 391
+     - 457 to 748
+     - 267 to 427
    * - Pass-through bus
-     - 25
-     - 163
-     - 426 to 568
-     - 258 to 370
+     - 22
+     - 145
+     - 428 to 579
+     - 260 to 367
    * - Register ring
-     - 360
-     - 38
-     - 263 to 353
-     - 149 to 187
+     - 330
+     - 37
+     - 262 to 353
+     - 148 to 188
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - -43
-     - 158
-     - 519 to 651
-     - 336 to 453
+     - -37
+     - 137
+     - 532 to 640
+     - 342 to 442
    * - ``scan_in[8]``, ``scan_out[8]``
-     - 13
-     - 27
-     - 270
-     - 169
+     - 8
+     - 29
+     - 266
+     - 164
 
 .. end of the timing at the pins
 
@@ -301,12 +303,12 @@ in ``views/``.
 
 With L the mean insertion delay, an input meets its budget when its setup
 plus L is within the inside budget, and an output when its clock-to-output
-less L is. At SS, L is 348 ps for ``clk`` and 132 ps for ``ring_clk``
-(signoff's clock arrival figures of the release run, ``runs/release.rst``),
+less L is. At SS, L is 339 ps for ``clk`` and 133 ps for ``ring_clk``
+(signoff's clock arrival figures of the release 1.0 run, ``runs/release.rst``),
 and every group meets its budget. The host inputs have the least room
-(210 + 348 = 558 ps against 611), and the host and flush outputs next
-(826 - 348 = 478 ps against 611, 700 - 348 = 352 ps against 491). At FF, L
-is 216 ps for ``clk`` and 78 ps for ``ring_clk``, and every hold constraint
+(231 + 339 = 570 ps against 611), and the flush inputs and outputs next
+(82 + 339 = 421 ps and 748 - 339 = 409 ps against 491). At FF, L
+is 207 ps for ``clk`` and 78 ps for ``ring_clk``, and every hold constraint
 is below the L of its clock, so an outside register clocked with the
 block's port registers holds its data long enough. Every input and output
 that meets logic has a ``BUFx4_ASAP7_75t_L`` port buffer, the driver that
@@ -328,7 +330,7 @@ every chain inverts and its contents are checked on the netlist and never
 in the RTL. The chain order is that of the delivered netlist. No chain ends
 on the first stage of a synchronizer.
 
-.. list-table:: Scan chains of the final database of the release run (runs/release.rst)
+.. list-table:: Scan chains of the final database of the release 1.0 run (runs/release.rst)
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -394,8 +396,8 @@ dense over the whole outline.
    * - ``VDD``
      - 1.59% (11.1 mV)
      - 3%
-     - Whole sign-off run of the release run (``runs/release.rst``), on
-       the final database of the flow of commit d62605d
+     - Whole sign-off run of the release 1.0 run (``runs/release.rst``),
+       on the final database of the flow of commit 3f77cfa
    * - ``VSS``
      - 1.76% (12.3 mV)
      - 3%
@@ -505,8 +507,8 @@ input's driving cell, the clock port's too, into every arc.
 models. ``signoff`` rebuilds nothing, but its ``rebuilt`` check holds those
 copies equal to the ones that ``make views`` has just built, the Liberty
 figures within 1% or 0.5 ps. The committed copies were built from the
-final database of the release run (``runs/release.rst``, flow of commit
-d62605d), which is not signed off: electrical stays open on seven slew pins.
+final database of the release 1.0 run (``runs/release.rst``, flow of
+commit 3f77cfa), whose whole sign-off run ended SIGNOFF PASS.
 ``make signoff`` copies the
 views that it builds into ``views/`` before its sign-off run, and a release
 commits them with the run's figures.

@@ -8,7 +8,7 @@ after synthesis and include the 24 macros. Hold is judged only
 after the clock tree, and overflow and DRC only after routing, so those
 columns stay empty until then. Area is the placed standard-cell and macro
 area. The routed layout picture of the newest run is ``runs/final.png`` (the
-release run), and ``runs/congestion.png`` is the global-route guide density
+release 1.0 run), and ``runs/congestion.png`` is the global-route guide density
 of the same run.
 
 .. list-table::
@@ -432,3 +432,14 @@ of the same run.
      - 76,092
      -
      - `slew-split.rst <slew-split.rst>`_
+   * - release 1.0
+     - 3f77cfa
+     - ``make signoff THREADS=8`` in one command from an empty build folder: every stage with the ECO and the slew splits, views, whole ``signoff run --record`` (SIGNOFF PASS, 28 passed) and the own checks (clock skew fails)
+     - +1.7 (SS, signoff)
+     - 0
+     - +7.5 (SS), +3.8 (FF), signoff
+     - 0
+     - 0 router markers, drc and lvs pass, no slew pin over
+     - 76,092
+     - 28,080
+     - `release.rst <release.rst>`_

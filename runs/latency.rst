@@ -19,7 +19,7 @@ is the largest latency seen.
      - Bound
      - RTL
      - Synthesized netlist
-     - Final netlist, release run
+     - Final netlist, release 1.0 run
    * - Bank 0
      - 7
      - 7
@@ -95,9 +95,9 @@ Runs
        ``synth/test=latency`` from three random starts and from all ones,
        each with the figures of the RTL column
    * - Final netlist
-     - The final database of the release run (``release.rst``: ``make
-       signoff`` from an empty build folder, flow of commit d62605d), RTL
-       of 1fb6a38, with the testbench of the RTL column
+     - The final database of the release 1.0 run (``release.rst``: ``make
+       signoff`` in one command from an empty build folder at commit
+       3f77cfa), RTL of 1fb6a38, with the testbench of the RTL column
      - The gatesim check of the whole sign-off run in ``release.rst``,
        items ``final/test=latency`` from three random starts and from all
        ones, each with the figures of the RTL column, the conflict figure
@@ -107,8 +107,8 @@ The RTL changes between 9842c2b and 1fb6a38 add resets and remove registers
 that held constants or copies of other registers. They change no cycle that
 the latency run counts.
 
-The synthesized netlist gives the same figures under conflict as the RTL,
-from all four starts.
+The synthesized netlist and the final netlist of the release 1.0 run give
+the same figures under conflict as the RTL, from all four starts.
 
 Latency under bank conflict
 ---------------------------
@@ -118,7 +118,7 @@ once. The second port's request is taken 0 to 3 cycles after the first's, on
 the same line or on another line of the bank, with one beat or four on both
 reads. The worst latency of either read, over all banks, is:
 
-.. list-table:: Worst latency in cycles, RTL and synthesized netlist
+.. list-table:: Worst latency in cycles, RTL, synthesized netlist and final netlist of the release 1.0 run
    :header-rows: 1
 
    * - Second request

@@ -1,5 +1,172 @@
-Release run
+Release 1.0
 ===========
+
+Release 1.0 is commit 3f77cfa. ``make signoff THREADS=8`` ran in one
+command in a clean clone of main at that commit, with an empty build
+folder, from 01:53 to 04:43 on 23 December (169.9 minutes). It built every
+stage, the ECO included, the views and the pictures, ran the whole
+``signoff run --record`` and the own checks. Beside it ran, on the same
+machine, a CI rehearsal during its clock tree and global route (13 minutes,
+three parts of 4 threads) and a two-thread clock analysis of the release
+candidate's database. The whole sign-off run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS kenai_wcu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` found no locked limits next to the clone and compared nothing;
+``make lock`` passes in the working checkout. ``record`` wrote 30 figures
+into ``runs/signoff.csv`` and compared none, as a run with ``--record``
+does. ``make signoff`` ended with status 2, from ``check-clock-final``
+alone (below).
+
+Stages
+------
+
+Synthesis, the floorplan, the power grid and placement gave the same
+databases as the release candidate's build (same checksums). The clock tree
+stage gave the same report, but its database differs, and the global route
+did not repeat the candidate's: after its repairs setup was -0.19 ps at SS
+and hold +0.36 ps at FF, against +3.02 and +9.75 ps in the candidate's
+build, with no overflow in either. Everything after it differs from the
+candidate. The cause of the difference in the clock tree database was not
+traced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - result
+   * - detailed route
+     - 51,826 markers after the first iteration, 1 after the last (a
+       metal spacing marker on M3 between ``u_owner/_1125_`` and ``VSS``),
+       27.3 minutes on 14 threads, 19.9 GB. The ECO's routes clear it: their
+       marker reports are empty
+   * - first threshold swap
+     - 533 cells SLVT, setup -32.56 to +25.65 ps at SS on the flow's
+       extraction, hold -12.79 ps at FF
+   * - routing ECO
+     - 60 port buffers, design rules, setup and hold: 356 cells added or
+       resized, 657 changed nets and 7,042 nets of 3,720 neighbouring cells
+       cleared. The first route attempt stopped 8 minutes in on DRT-1231 at
+       the SE pin of ``u_port_b/g_entry[3].g_beat[1].data[77]``; the second,
+       with 50 nets of 19 cells around it cleared, went from 44,285 markers
+       to 0 in 18.5 minutes
+   * - last threshold swap
+     - 32 cells swapped for setup (+15.51 ps at SS), 14 pins over the slew
+       limit at SS, 5 drivers swapped, 12 left
+   * - slew splits
+     - 109 pins over 288 ps at SS or FF; 18 nets split, 36 nets routed
+       again; three output port nets not split (``fl_data[89]`` 313.7 ps,
+       ``fl_data[78]`` 302.3 ps, ``fl_data[81]`` 299.2 ps at that point).
+       One route attempt, 708 markers to 0 in 14.5 minutes. On the stage's
+       own extraction setup +15.74 ps at SS, hold +7.49 ps at SS and +3.58
+       ps at FF, no pin over the slew, capacitance or fanout limit
+   * - fill, GDS, views, pictures
+     - 15 s, 30 s, about 7 minutes; ``runs/final.png`` and
+       ``runs/congestion.png`` come from this build
+
+Sign-off
+--------
+
+``signoff run signoff/kenai_wcu.toml -j 8 --record`` inside ``make
+signoff``, 24.5 minutes (excerpt in ``release_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - result
+   * - slack
+     - PASS, 42 of 42. Setup +1.7 ps at SS (``pb_req_addr[10]`` to
+       ``u_port_b/head_line[3]``), +170.7 at TT, +238.0 at FF; hold +7.5 ps
+       at SS, +5.8 at TT, +3.8 at FF; the shift mode the same for hold.
+       The flow's own extraction gave +15.7 ps at SS for the same database;
+       the cause of the 14 ps between the two was not traced
+   * - electrical
+     - PASS, 13 of 13. Worst slew 313.7 ps at SS (``u_flush/_6815_/Y``),
+       277.6 at TT, 286.2 at FF; worst capacitance 15.5 fF at SS against
+       23.0; every port that meets logic has a buffer
+   * - clocks
+     - PASS, 16 of 16. Port registers within 40.3 ps of the mean (338.7 ps)
+       at SS against 58.8; clock-pin slew 31.1 ps at TT against 60
+   * - routing, drc, lvs
+     - PASS: no open, short or router violation, 258 deck rules clean on
+       100 of the die's 496 windows, LVS clean with the macros as their LEF
+       pins
+   * - ir
+     - PASS: 1.59% on VDD, 1.76% on VSS (estimate, typical-only macro
+       views)
+   * - power
+     - PASS: 131.6 mW at TT on the workload test (estimate)
+   * - bench, coverage, mutants, gatesim
+     - PASS: 16 bench items; 100% of 1,147 lines and 486 branches; mutants
+       30 of 30 caught, 20 of 20 in control logic (one and three set aside
+       by the tool's rule); the gate-level bench passes every test on the
+       synthesized and the final netlist, read-hit latency 7 on every bank
+       and forwarded, 11 under conflict (``latency.rst``)
+   * - the other checks
+     - PASS: design, size, equiv, rtl, structure, crossings, placement,
+       macros, grid, corners, parasitics, sdc, constrained, exceptions,
+       rebuilt, goals (die 47,787 um2 against 47,788)
+
+Own checks of ``make signoff`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``check-floorplan-final``
+     - PASS: 60.0% placed, 16,302 scan flops on nine chains, every rule
+   * - ``check-scan-final``
+     - PASS: every one of the nine chains shifts its pattern, 0 bits wrong
+   * - ``check-vt-final``
+     - PASS: 0.74% SLVT of 91,360 cells against 32%
+   * - ``check-xprop``
+     - PASS: every control output known after reset
+   * - ``check-clock-final``
+     - FAIL: ``clk`` spread 109.5 ps across 16,182 register clock pins
+       (insertion 302.6 to 412.1 ps, mean 338.7) against the 60 ps target
+
+Clock skew
+----------
+
+The spread of ``clk`` at the register clock pins misses the plan's 60 ps
+target (doc/plan.rst, Clocks). Read from the final database with the
+sign-off's SS parasitics (an OpenROAD script outside the flow, not
+committed), the 16,182 arrivals have a median of 337.9 ps; 1% lie below
+309.1 ps and 1% above 376.3 ps. The latest 60 pins, 391 to 412 ps, hang on
+eight ungated leaf nets of the register tree at x 88 to 109 um and y 109 to
+123 um, 50 to 70 ps above the mean. The earliest, from 302.6 ps, are
+leaves of the request crossbar's lane 7 clones near the east edge and of
+two ``u_port_b`` entry clones. So the tree's own balance, without those
+tails, still spans about 67 ps between the first and the 99th percentile,
+and a fix needs both the late branch and the balance of the clone leaves.
+The release candidate's database showed the same late group (spread 98.9
+ps). No attempt at it was run in this release; the clock tree stage is
+unchanged since the candidate.
+
+Release bars
+------------
+
+``signoff run signoff/kenai_wcu.toml --release -j 8`` on the same build
+folder (its own output folder), 24.9 minutes after ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS kenai_wcu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Its ``record`` check passed 32 of 32 items against the figures that the
+run with ``--record`` wrote into ``runs/signoff.csv``. ``lock`` is not
+applicable in the clone for the reason above; ``make lock`` passes in the
+working checkout.
+
+Release candidate, d62605d
+==========================
 
 ``make signoff THREADS=8`` was started in a clean clone of main at commit
 2ee91eb, with an empty build folder, on one machine with nothing else

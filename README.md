@@ -10,66 +10,58 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of the release run (macros dark,
-standard cells light, pins red).
+The picture is the final database of release 1.0 (macros dark, standard
+cells light, pins red).
 
-## Release candidate
+## Release 1.0
 
-Release 1.0 has not been made. Its candidate is commit d62605d. `make
-signoff` built it in a clean clone that started with an empty build folder
-and ran the whole sign-off and the own checks on it (runs/release.rst), but
-in two commands: the first, at 2ee91eb, ran every stage through a trial
-ECO stage and was stopped at the start of its sign-off run; the second, at
-d62605d, ran from the last threshold swap on. No flow input of the stages
-before that swap differs between the two commits. Release 1.0 is named once
-one `make signoff` in one command has built the release commit from an
-empty build folder. The commits after d62605d add the run's records, the
-views that it built and these documents, and change no flow input.
+Release 1.0 is commit 3f77cfa. `make signoff THREADS=8` built it in one
+command in a clean clone with an empty build folder: every stage, the ECO
+included, the views, the pictures, the whole `signoff run --record` and the
+own checks (runs/release.rst). The commits after 3f77cfa add the run's
+records, the views that it built and these documents, and change no flow
+input.
 
-The flow after d62605d adds a last ECO stage, the slew splits (`make
-eco-slew`, `flow/eco_slew.tcl`). On a copy of the release candidate's
-build it split 20 nets and routed them again, and `signoff run --only
-electrical,slack,clocks,routing,lvs` on the result passed every slew and
-capacitance item, 42 of 42 slack items and the other three checks
-(runs/slew-split.rst). The release run on that
-flow has not been made yet; the figures below are still the candidate's.
-
-The block is **not signed off**. The whole sign-off run ends SIGNOFF OPEN,
-with 27 checks passed and electrical open on seven slew pins, and
-`signoff run --release` fails, since an item is open. The own clock skew
-target is missed. Both are listed under Status with their causes.
+The whole sign-off run ends **SIGNOFF PASS**, with 28 checks passed and
+none open, so the block is signed off by the project's sign-off command.
+`signoff run --release` on the same build folder, whose release bars
+allow nothing open, passes too (29 checks, record 32 of 32).
+The own checks pass except the clock skew target, which the plan sets
+(doc/plan.rst, Clocks) and the specification's limits do not hold: the
+register clock pins of `clk`
+spread 109.5 ps at SS against 60 ps, so `make signoff` ends with status 2.
+That miss is listed under Status with its cause.
 
 ## Targets and results
 
-Figures come from the release run (runs/release.rst): `make signoff
-THREADS=8` from an empty build folder, in two commands on one clone (the
-first at 2ee91eb, stopped after a trial stage; the second at d62605d from
-the last threshold swap on), with the whole `signoff run --record`
-(`runs/signoff.csv`, excerpt in `runs/release_signoff.txt`). Timing and
-power rest on the SRAM macros' typical-only views, so they are estimates.
+Figures come from the release 1.0 run (runs/release.rst): `make signoff
+THREADS=8` in one command from an empty build folder at 3f77cfa, with the
+whole `signoff run --record` (`runs/signoff.csv`, excerpt in
+`runs/release_signoff.txt`). Timing and power rest on the SRAM macros'
+typical-only views, so they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +13.4 ps at SS, +167.7 ps at TT, +237.8 ps at FF | `signoff` slack |
-| hold | met at every corner | +5.1 ps at SS, +10.1 ps at TT, +0.6 ps at FF | `signoff` slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +1.7 ps at SS, +170.7 ps at TT, +238.0 ps at FF | `signoff` slack |
+| hold | met at every corner | +7.5 ps at SS, +5.8 ps at TT, +3.8 ps at FF | `signoff` slack |
 | throughput, 4-beat full-mask lines | at least 2.0 beats per cycle | 2.000 | bench, `+test=workload` |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7, RTL and final netlist | bench, gatesim, runs/latency.rst |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, gatesim |
 | coverage | 90% of lines and branches | 100% of 1,147 lines and 100% of 486 branches | `signoff` coverage |
 | mutants | | 30 of 30 caught, 20 of 20 in control logic (1 and 3 set aside by the tool's rule) | `signoff` mutants |
-| cells | about 50,000 (ceiling 100,000) | 76,092 after synthesis, 24 macros included; 91,280 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
+| cells | about 50,000 (ceiling 100,000) | 76,092 after synthesis, 24 macros included; 91,360 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
 | starting utilization | 52% | 51.9% in the frozen outline, 60.0% at the end | `make check-floorplan-final` |
 | die area | 47,788 um2 at most | 47,787 um2 (308.88 x 154.71 um) | `signoff` goals |
-| SLVT share | at most 32% of cells | 0.94% | `make check-vt-final` |
+| SLVT share | at most 32% of cells | 0.74% | `make check-vt-final` |
 | routing | no overflow, no DRC | no global-route overflow, no router marker, deck and router checks clean | `signoff` routing and drc |
 | LVS | clean | passes | `signoff` lvs |
 | static IR drop | at most 3% per rail | 1.59% VDD, 1.76% VSS | `signoff` ir |
-| power | | 131.6 mW at TT on the workload test, 105.2 mW of it in the macros | `signoff` power |
-| slew | 320 ps at most | 7 pins over at SS, worst 347.4 ps; 9 at TT, 10 at FF | `signoff` electrical |
+| power | | 131.6 mW at TT on the workload test | `signoff` power |
+| slew | 320 ps at most | no pin over; worst 313.7 ps at SS, 277.6 at TT, 286.2 at FF | `signoff` electrical |
 | port buffers | a buffer at each port that switches | every port | `signoff` electrical |
-| clock skew | 60 ps target at SS | register clock pins spread 98.9 ps at SS (insertion 305.3 to 404.1 ps); port registers within 40.3 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
+| clock skew | 60 ps target at SS (own) | register clock pins spread 109.5 ps at SS (insertion 302.6 to 412.1 ps); port registers within 40.3 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
 | scan | nine chains shift | all nine chains shift on the final netlist | `make check-scan-final` |
-| signoff | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, electrical open; `--release` fails | `signoff run --record`, `signoff run --release` |
+| signoff | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none open; `--release` passes, 29 checks | `signoff run --record`, `signoff run --release` |
 
 ## Hand-off views
 
@@ -170,46 +162,45 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made; its
-candidate, d62605d, has electrical open and misses the clock skew target. RTL freeze was declared
-at the RTL of commit 9842c2b. Three RTL changes since then each come from
-the rtl check of `signoff` (runs/closure.rst, RTL pairing), and the bench
-and mutants were run again on them. The outline is the one fixed at
-freeze: 308.88 x 154.71 um.
+Release 1.0 (3f77cfa) is signed off: its whole sign-off run ends SIGNOFF
+PASS. RTL freeze was declared at the RTL of commit 9842c2b. Three RTL
+changes since then each come from the rtl check of `signoff`
+(runs/closure.rst, RTL pairing), and the bench and mutants were run again
+on them. The outline is the one fixed at freeze: 308.88 x 154.71 um.
 
 The flow runs on committed files from synthesis to the GDS and the views,
 and `make signoff` builds every stage from an empty build folder. Its
-global route ends with no overflow and its detailed route with no marker.
-The ECO on the routed database swaps thresholds, buffers the ports, repairs
-design rules, setup and hold, routes the changed nets and their neighbours
-again, and swaps thresholds once more (runs/eco.rst). When the ECO's
-detailed route stops on a pin without access (DRT-1231), the make rule
-starts it again with that cell's surroundings cleared; in the release run
-the second attempt routed to 0 markers. Slack, routing, DRC, LVS, IR drop,
-clocks and every check but electrical pass in the whole sign-off run.
+global route ends with no overflow. The ECO on the routed database swaps
+thresholds, buffers the ports, repairs design rules, setup and hold,
+routes the changed nets and their neighbours again, swaps thresholds once
+more, and last puts a buffer halfway along each net still within 10% of
+the slew limit, routing only the split nets again (runs/eco.rst,
+runs/slew-split.rst). When an ECO's detailed route stops on a pin without
+access (DRT-1231), the make rule starts it again with that cell's
+surroundings cleared; in the release 1.0 run the routing ECO's second
+attempt routed to 0 markers and the slew splits routed in one.
 
-Open, with their causes (`signoff/pending` has the row):
+`signoff/pending` is empty. Open, and weaknesses, with their causes:
 
-- Electrical: 7 pins over the 320 ps slew limit at SS (worst 347.4 ps),
-  9 at TT and 10 at FF. They are scan-enable loads of `u_port_b` behind
-  one slew buffer, two slew buffers' inputs and return crossbar loads, on
-  nets that the routing ECO routed again after its repairs, which judge new
-  nets from the placement estimate. Five attempts are recorded in
-  runs/release.rst. A design-rule pass on the routing ECO's own extracted
-  wires made slew worse (51 pins, 495 ps) because it routed 10,135
-  neighbour nets again and long crossbar nets came out 20% to 72% heavier;
-  it is the trial stage `make eco-fix`, outside the chain. The same pass
-  clearing only its changed nets (a trial, not committed) left no kept net
-  heavier but 18 pins over with 20% margins, mostly one scan-enable net
-  that the repair left alone; with 30% margins the router crashed in the
-  same place on two runs.
-- Clock skew: register clock pins spread 98.9 ps at SS against the 60 ps
-  target (`make check-clock-final` fails, so `make signoff` ends with
-  status 2). Port skew is met.
+- Clock skew (own target): the register clock pins of `clk` spread 109.5
+  ps at SS against the 60 ps target (`make check-clock-final` fails, so
+  `make signoff` ends with status 2). The latest 60 pins hang on eight
+  ungated leaves at x 88 to 109 um, y 109 to 123 um, 50 to 70 ps above the
+  mean, and without them the tree still spans about 67 ps between its first
+  and 99th percentile (runs/release.rst, Clock skew). No attempt at it ran
+  in this release. Port skew, which the port budgets rest on, is met.
+- Thin margins: setup +1.7 ps at SS and hold +3.8 ps at FF in the sign-off
+  run. The flow's own extraction read setup 14 ps better on the same
+  database, and the cause was not traced. The global route and the clock
+  tree database did not repeat the release candidate's build, so a rebuild
+  can end with other slack; `make signoff` records what it got.
+- The slew splits leave output port nets alone: the worst slew, 313.7 ps
+  at SS against 320, is on such a net (`fl_data[89]`, driven by its port
+  inverter).
 - The cell count is 76,092 against about 50,000, mostly in the two ports
   (runs/entries.rst).
 - The mutant `state == REQUEST` stuck at 1 in the flush unit's line
-  capture is set aside by the tool's rule in the release run, without a
+  capture is set aside by the tool's rule in the release 1.0 run, without a
   proof. A bank raises `drain_ack` for one cycle only, the cycle after its
   drain lookup, which it starts only while the flush unit holds
   `drain_req`; the unit raises `drain_req` as it enters REQUEST and leaves
@@ -221,7 +212,9 @@ Open, with their causes (`signoff/pending` has the row):
   interface). Urgent drains are not affected.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
-- CI took 12.8 minutes in a rehearsal on a clean clone of 2ee91eb with an
-  empty HOME, beside the release run's global route, which used one core.
+- CI took 13.1 minutes in a rehearsal on a clean clone of 28da840 with an
+  empty HOME, beside the release run's clock tree and global route.
 - The procedure that traces a clock to its source is repeated in
   `flow/scan.tcl` and `scripts/check_floorplan.tcl`.
+- The session set-up of `flow/eco_slew.tcl` (corners, wire RC, SDC, report
+  file) repeats that of `flow/eco_route.tcl`.
