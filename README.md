@@ -15,7 +15,8 @@ cells light, pins red).
 
 ## Release 1.0
 
-Release 1.0 is commit 3f77cfa. `make signoff THREADS=8` built it in one
+Release 1.0 is commit 3f77cfa, tagged `release-1.0`. `make signoff
+THREADS=8` built it in one
 command in a clean clone with an empty build folder: every stage, the ECO
 included, the views, the pictures, the whole `signoff run --record` and the
 own checks (runs/release.rst). The commits after 3f77cfa add the run's
