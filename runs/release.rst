@@ -146,6 +146,18 @@ leaves of the request crossbar's lane 7 clones near the east edge and of
 two ``u_port_b`` entry clones. So the tree's own balance, without those
 tails, still spans about 67 ps between the first and the 99th percentile,
 and a fix needs both the late branch and the balance of the clone leaves.
+
+The late leaves' path from the clock pin, read buffer by buffer from the
+database (same script), explains their delay. Their sinks stand in the
+north band, just above the macro row, but their branch runs from the root
+buffers at (157, 129) and (171, 113) through (136, 114) and (101, 75) in a
+macro channel down to (98, 39) and (94, 14) in the south band, and the leaf
+buffers at (88, 113) to (109, 120) hang on ``clkbuf_6_7_0_clk_regs`` at
+(94, 11) and ``clkbuf_6_15_0_clk_regs`` at (103, 44). The tree builder
+clustered those north-band sinks into a south-band subtree, so their clock
+crosses the macro row twice. Hanging those leaves on a branch of their own
+band after the tree is built is the next attempt; it needs a new clock
+tree and so the whole route.
 The release candidate's database showed the same late group (spread 98.9
 ps). No attempt at it was run in this release; the clock tree stage is
 unchanged since the candidate.

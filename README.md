@@ -187,9 +187,10 @@ attempt routed to 0 markers and the slew splits routed in one.
   ps at SS against the 60 ps target (`make check-clock-final` fails, so
   `make signoff` ends with status 2). The latest 60 pins hang on eight
   ungated leaves at x 88 to 109 um, y 109 to 123 um, 50 to 70 ps above the
-  mean, and without them the tree still spans about 67 ps between its first
-  and 99th percentile (runs/release.rst, Clock skew). No attempt at it ran
-  in this release. Port skew, which the port budgets rest on, is met.
+  mean: the tree builder hung them on a south-band subtree, so their clock
+  crosses the macro row twice. Without them the tree still spans about 67
+  ps between its first and 99th percentile (runs/release.rst, Clock skew).
+  No attempt at it ran in this release. Port skew, which the port budgets rest on, is met.
 - Thin margins: setup +1.7 ps at SS and hold +3.8 ps at FF in the sign-off
   run. The flow's own extraction read setup 14 ps better on the same
   database, and the cause was not traced. The global route and the clock
