@@ -443,3 +443,14 @@ of the same run.
      - 76,092
      - 28,080
      - `release.rst <release.rst>`_
+   * - clock leaves hung again in their band (two trials)
+     - 35266fe with a trial copy of ``flow/cts.tcl``
+     - clock tree stage on a copy of the release build's placed database; spread of the register groups 66.3 ps (six north-south leaves) and 76.6 ps (92 leaves) against 75.7
+     - +2.73 after repair (placement estimate)
+     - 0
+     - +10.00 (FF), estimate
+     -
+     -
+     - 76,092
+     -
+     - `release.rst <release.rst>`_

@@ -158,9 +158,49 @@ clustered those north-band sinks into a south-band subtree, so their clock
 crosses the macro row twice. Hanging those leaves on a branch of their own
 band after the tree is built is the next attempt; it needs a new clock
 tree and so the whole route.
+
+Two trials of that ran after the release, each a copy of ``flow/cts.tcl``
+(not committed) on a copy of the release build's placed database, 8
+threads. Before the gates and macros are hung on the tree, each ungated
+leaf buffer whose parent stands in another band joins them as a sink, with
+its registers' mean delay behind it, and the same procedure hangs it on a
+tap near it whose arrival fits. Judged on the clock tree stage's own report
+(placement estimate, slow corner, spread of the register groups around the
+mean), against the release build's same report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - form
+     - leaves hung again
+     - earliest (ps)
+     - latest (ps)
+     - spread (ps)
+   * - release 1.0 (no change)
+     - 0
+     - -28.5
+     - +47.2
+     - 75.7
+   * - every band change, the macro row counted as a band
+     - 92
+     - -34.8
+     - +41.8
+     - 76.6
+   * - only between the north and the south band
+     - 6
+     - -28.3
+     - +38.0
+     - 66.3
+
+The second form takes the late leaves 9 ps nearer the mean and leaves
+setup and hold after the stage's repairs as they were (+2.73 ps setup at
+SS, +10.00 ps hold at FF). On the routed release database the spread
+grew from this stage's 75.7 ps to 109.5, so 66.3 ps here is still short
+of the target; the clone leaves 25 to 28 ps early need the same treatment.
+Neither trial went through routing.
 The release candidate's database showed the same late group (spread 98.9
-ps). No attempt at it was run in this release; the clock tree stage is
-unchanged since the candidate.
+ps). The clock tree stage is unchanged since the candidate.
 
 Release bars
 ------------

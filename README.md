@@ -190,7 +190,10 @@ attempt routed to 0 markers and the slew splits routed in one.
   mean: the tree builder hung them on a south-band subtree, so their clock
   crosses the macro row twice. Without them the tree still spans about 67
   ps between its first and 99th percentile (runs/release.rst, Clock skew).
-  No attempt at it ran in this release. Port skew, which the port budgets rest on, is met.
+  Two trials after the release, at the clock tree stage only and not
+  committed, hung such leaves on a tap of their own band: the six that
+  cross the macro row took the stage's spread from 75.7 to 66.3 ps, with
+  setup and hold unchanged; taking every band change made it 76.6. Port skew, which the port budgets rest on, is met.
 - Thin margins: setup +1.7 ps at SS and hold +3.8 ps at FF in the sign-off
   run. The flow's own extraction read setup 14 ps better on the same
   database, and the cause was not traced. The global route and the clock
