@@ -31,11 +31,12 @@ early: $(BUILD)/gpl.odb
 
 # the whole sign-off on a layout rebuilt from the sources, then the own checks on the final database
 # every part runs even after one fails, and the target fails if any did. The rebuilt views are copied into views/
-# first, since the flow's global route does not repeat exactly, and a release commits them with the run's figures
+# first, since two builds of one commit can differ (runs/builds.rst), and a release commits them with the run's
+# figures
 signoff: $(BUILD)/final.gds release-views pictures
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
-	for check in check-floorplan-final check-scan-final check-vt-final check-xprop check-clock-final; do \
+	for check in check-floorplan-final check-scan-final check-vt-final check-xprop check-clock-final clock-stages; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

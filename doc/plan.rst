@@ -666,3 +666,41 @@ These three leave at least 490 ps of the 1,141 ps. The tag loop and return
 figures rest on typical-only macro models and are estimates. Hold is met at FF
 with 8 ps uncertainty. Cells are LVT, with SLVT on critical paths only and at
 most 32% of cells.
+
+Sign-off margins
+~~~~~~~~~~~~~~~~
+
+The release must keep at least 10 ps of setup slack at SS and 5 ps of hold
+slack at every corner in the whole sign-off run. Two builds of the same inputs
+can differ, since some tool commands order equal objects by their address in
+memory (runs/builds.rst), and release 1.0's candidate and release builds
+ended their global-route repair 3.2 ps of setup and 9.4 ps of hold apart. The
+ECO closes again after routing, so the final spread is smaller than that, and
+the two figures above keep a PASS when one build lands a few ps off another.
+
+The ECO stages time the routed layout as sign-off does, with the SDC read after
+the extracted parasitics. On the release 1.0 database this agreed with
+sign-off within 0.3 ps (runs/margin.rst). Their targets therefore add only
+what the stages after each repair lose:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Setting
+     - Value
+     - Derivation
+   * - ``eco_setup_margin``
+     - 12 ps
+     - 10 ps at sign-off, and 2 ps for the slew splits, which follow the last
+       threshold swaps and route their nets again. In release 1.0 that stage
+       moved setup at SS by +0.2 ps.
+   * - ``eco_hold_margin``
+     - 10 ps
+     - 5 ps at sign-off, and 5 ps for the detailed route of the changed nets
+       and the slew splits. In release 1.0 they cost 1.3 ps and 0.1 ps at FF.
+       On the release 1.0 routing with this flow's ECO scripts, where the
+       router needed three attempts and cleared the surroundings of two cells,
+       the route cost 3.8 ps (runs/margin.rst). The typical corner is not
+       timed in the flow, and its hold was 2 ps above the fast corner's at
+       sign-off.

@@ -221,10 +221,17 @@ proc average {values} {
 }
 set register_times {}
 set register_times_fast {}
+set leaf_times {}
+set leaf_times_fast {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
     dict lappend register_times $gate [sta::time_sta_ui [dict get $corners slow]]
     dict lappend register_times_fast $gate [sta::time_sta_ui [dict get $corners fast]]
+    set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate eq "" && $leaf ne ""} {
+        dict lappend leaf_times [[$leaf getInst] getName] [sta::time_sta_ui [dict get $corners slow]]
+        dict lappend leaf_times_fast [[$leaf getInst] getName] [sta::time_sta_ui [dict get $corners fast]]
+    }
 }
 set mean [average [dict get $register_times ""]]
 set mean_fast [average [dict get $register_times_fast ""]]
@@ -276,7 +283,31 @@ foreach {term net_name} $sram_clock_pins {
         $term connect [dict get $sram_nets $inst]
     }
 }
-note "[dict size $sinks] clock gates and macros to hang on [dict size $taps] tree nets"
+
+# leaves across the macro row
+# the builder hung some north-band leaves on a buffer in the south band, so their clock crossed the macro row twice:
+# routed, those 60 registers came 50 ps after the mean. A leaf 60 um or more north of its parent is hung again like
+# a gate, on a tap near it. Taking every leaf with any buffer that far south above it (255 leaves) spread the
+# ungated registers from -47 to +60 ps (runs/clock-skew.rst)
+set crossing_drop [ord::microns_to_dbu 60.0]
+set crossing 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || ![dict exists $leaf_times [$inst getName]]} continue
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq ""} continue
+    lassign [$inst getLocation] x leaf_y
+    lassign [[$driver getInst] getLocation] x parent_y
+    if {$leaf_y - $parent_y < $crossing_drop} continue
+    set term [$inst findITerm A]
+    set pin [sta_pin $term]
+    set subtree [expr {[average [dict get $leaf_times [$inst getName]]] - [arrival $pin]}]
+    set subtree_fast [expr {[average [dict get $leaf_times_fast [$inst getName]]] - [arrival_at $pin fast]}]
+    dict set sinks [$inst getName] [list $term $pin 0.0 $subtree 0.0 0.0 $subtree_fast 0.0]
+    dict unset taps [[[$inst findITerm Y] getNet] getName]
+    incr crossing
+}
+note "$crossing leaves 60 um or more north of their parent to hang again"
+note "[dict size $sinks] clock gates, leaves and macros to hang on [dict size $taps] tree nets"
 
 # a far tap drags a long wire onto its net and delays every register below it, so each um beyond the reach costs
 # as much as a ps of error. With three sinks a tap the early taps ran out, and gates that needed them spread
@@ -431,8 +462,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utiliz
 report_slack "after hold repair"
 
 # detailed placement
+# no optimize_mirroring: it takes nets of equal length in the order of their addresses in memory, so two builds of
+# one database flipped different cells, and every later stage differed (runs/builds.rst)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -3,27 +3,10 @@ set_thread_count $threads
 # the stage runs twice, on the routed database and after the routing ECO
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
 set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco"}]
-read_db $build/$source.odb
-set block [ord::get_db_block]
-
-source flow/corners.tcl
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
-
-set report $build/reports/$target.rpt
-file delete $report
-
-# parasitics of the routed wires
 # one extraction from the platform's rules serves both corners; each corner reads it by itself, since one
 # read_spef for both left the fast corner's hold a few ps off on another block
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/$target.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$target.spef
-}
+set extract 1
+source flow/eco_session.tcl
 report_slack "routed, extracted"
 
 # setup repair by threshold swap only

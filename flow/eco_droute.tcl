@@ -83,15 +83,16 @@ write_db $build/$target.odb
 # the extraction drops the router's patches from this session's database, which is not written again
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$target.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/$target.spef
 }
+# the SDC after the parasitics, as in flow/eco_session.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
 report_slack "routed again, extracted"
 foreach command {
     report_design_area

@@ -7,27 +7,12 @@ set_thread_count $threads
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "eco"}]
 set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco_route"}]
 set rules_only [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES)}]
-read_db $build/$source.odb
-set block [ord::get_db_block]
-
-source flow/corners.tcl
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
-
-set report $build/reports/$target.rpt
-file delete $report
-
-# parasitics of the routed wires
 # the extraction of the stage before (the threshold swaps, or the routing ECO's detailed route), made on its own copy
 # of the routed database, since extract_parasitics drops the router's patches from the database it runs on. A swap
 # changes no net, so the names still match; a net that this stage changes is estimated from its placement until it
 # is routed again
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$source.spef
-}
+set extract 0
+source flow/eco_session.tcl
 report_slack "routed, extracted, thresholds swapped"
 
 # estimates for the nets that the repairs make

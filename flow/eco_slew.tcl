@@ -10,24 +10,10 @@ set_thread_count $threads
 # wire
 set source eco_swap
 set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco_slew"}]
-read_db $build/$source.odb
 set db [ord::get_db]
-set block [ord::get_db_block]
-
-source flow/corners.tcl
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
-
-set report $build/reports/$target.rpt
-file delete $report
-
 # the extraction of the routing ECO's wires, which the threshold swaps kept
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$source.spef
-}
+set extract 0
+source flow/eco_session.tcl
 report_slack "routed, extracted, thresholds swapped"
 
 # pins over the limit less a margin, at both corners

@@ -15,7 +15,7 @@ TIMED = /usr/bin/time -f "$(notdir $@) %e s, %M KB" -a -o $(BUILD)/reports/runti
 SYNTH_INPUTS = flow/synth.tcl $(FLOW_SETUP) $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/pin_order.csv $(FLOW_SETUP)
 PDN_INPUTS = flow/pdn.tcl $(FLOW_SETUP)
-GPL_INPUTS = flow/gpl.tcl flow/scan.tcl $(FLOW_SETUP) $(FUNC_SDC)
+GPL_INPUTS = flow/gpl.tcl flow/scan.tcl flow/clock_source.tcl $(FLOW_SETUP) $(FUNC_SDC)
 PLACE_INPUTS = flow/place.tcl $(FLOW_SETUP) $(FUNC_SDC)
 
 .PHONY: synth floorplan pdn gpl place pin-order power-sources check-floorplan check-floorplan-final check-floorplan-selftest check-scan check-scan-final check-scan-selftest FORCE
@@ -49,21 +49,33 @@ $(BUILD)/gpl.md5: FORCE
 $(BUILD)/place.md5: FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
+# database checksums
+# written after each stage, so that two builds of the same inputs can be compared stage by stage
+# (scripts/compare_builds)
+define checksum
+@md5sum $@ | sed 's|  .*/|  |' > $(BUILD)/reports/$(notdir $@).md5
+endef
+
 # stages
 $(BUILD)/synth.v: $(BUILD)/synth.md5
 	$(TIMED) $(YOSYS) -q -l $(BUILD)/logs/synth.log -c flow/synth.tcl
+	$(call checksum)
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl > /dev/null
+	$(call checksum)
 
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(BUILD)/pdn.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl > /dev/null
+	$(call checksum)
 
 $(BUILD)/gpl.odb: $(BUILD)/pdn.odb $(BUILD)/gpl.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/gpl.log flow/gpl.tcl > /dev/null
+	$(call checksum)
 
 $(BUILD)/place.odb: $(BUILD)/gpl.odb $(BUILD)/place.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl > /dev/null
+	$(call checksum)
 
 $(BUILD)/reports/place.png: $(BUILD)/place.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/place.def $@

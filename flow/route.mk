@@ -6,11 +6,11 @@ ECO_ROUTE_THREADS ?= 14
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 GRT_INPUTS = flow/grt.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ROUTE_INPUTS = flow/droute.tcl $(FLOW_SETUP)
-ECO_INPUTS = flow/eco.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
-ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl $(FLOW_SETUP) \
-    $(FUNC_SDC)
-ECO_SLEW_INPUTS = flow/eco_slew.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl $(FLOW_SETUP) \
-    $(FUNC_SDC)
+ECO_INPUTS = flow/eco.tcl flow/eco_session.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
+ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_session.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl \
+    $(FLOW_SETUP) $(FUNC_SDC)
+ECO_SLEW_INPUTS = flow/eco_slew.tcl flow/eco_session.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl \
+    $(FLOW_SETUP) $(FUNC_SDC)
 # attempts of the ECO's detailed route; the last one routes every signal net again from its guide
 ECO_ROUTE_ATTEMPTS ?= 4
 
@@ -51,16 +51,20 @@ $(BUILD)/eco_slew.md5: FORCE
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl > /dev/null
+	$(call checksum)
 
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/grt.log flow/grt.tcl > /dev/null
+	$(call checksum)
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.md5
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -log $(BUILD)/logs/route.log flow/droute.tcl > /dev/null
+	$(call checksum)
 
 # setup repair on the routed and extracted database by threshold swaps, which need no new wire
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.md5
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl > /dev/null
+	$(call checksum)
 
 # the ECO's detailed route, on the global route that flow/eco_route.tcl wrote for the stage $(1). When the router
 # stops on a pin without access (DRT-1231), flow/eco_droute.tcl names the pin's cell and exits with 3, and it runs
@@ -84,6 +88,7 @@ $(BUILD)/eco_route.odb: $(BUILD)/eco.odb $(BUILD)/eco_route.md5
 	ECO_SOURCE=eco ECO_TARGET=eco_route THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
 	    -log $(BUILD)/logs/eco_route.log flow/eco_route.tcl > /dev/null
 	$(call eco_droute,eco_route)
+	$(call checksum)
 
 # design rules and hold again, on the routing ECO's own extracted wires; a trial stage outside the chain
 # in the release run it buffered 335 nets and added 72 hold buffers, and routing its 776 changed nets and 10,135
@@ -94,18 +99,21 @@ $(BUILD)/eco_fix.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_fix.md5
 	ECO_SOURCE=eco_route ECO_TARGET=eco_fix ECO_RULES=1 THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
 	    -log $(BUILD)/logs/eco_fix.log flow/eco_route.tcl > /dev/null
 	$(call eco_droute,eco_fix)
+	$(call checksum)
 
 # threshold swaps again on the wires of the routing ECO, for setup and slew, clear of the hold paths, since no
 # hold repair follows
 $(BUILD)/eco_swap.odb: $(BUILD)/eco_route.odb $(BUILD)/eco_swap.md5
 	ECO_SOURCE=eco_route ECO_TARGET=eco_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
 	    $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_swap.log flow/eco.tcl > /dev/null
+	$(call checksum)
 
 # a buffer on each net still near the slew limit, halfway to its far loads; only the split nets are routed again
 $(BUILD)/eco_slew.odb: $(BUILD)/eco_swap.odb $(BUILD)/eco_slew.md5
 	ECO_TARGET=eco_slew THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
 	    -log $(BUILD)/logs/eco_slew.log flow/eco_slew.tcl > /dev/null
 	$(call eco_droute,eco_slew)
+	$(call checksum)
 
 FINAL_INPUTS = flow/final.tcl $(FLOW_SETUP)
 GDS_INPUTS = flow/gds.py $(FLOW_SETUP)
@@ -123,6 +131,7 @@ $(BUILD)/gds.md5: FORCE
 
 $(BUILD)/final.odb: $(BUILD)/eco_slew.odb $(BUILD)/final.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null
+	$(call checksum)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.md5
 	$(TIMED) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/gds.log

@@ -1,6 +1,7 @@
 source $::env(FLOW_SETUP)
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/final.odb"}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : $clock_skew_target}]
+set stage [file rootname [file tail $database]]
 
 if {![file exists $database]} {
     puts "FAIL inputs: missing $database"
@@ -12,32 +13,56 @@ foreach lib [concat $slow_libs $slvt_libs $macro_libs] {
     read_liberty $lib
 }
 
-# routed parasitics at the slow corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build/clock_check.spef
-write_spef $spef
-read_spef $spef
+# parasitics at the slow corner
+# a routed database is extracted as at sign-off; before routing the clock wires are estimated as the clock tree
+# stage estimates them
+set routed [expr {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"}]
+source $platform_dir/setRC.tcl
+if {$routed} {
+    set spef $build/clock_check_$stage.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    set parasitics extracted
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # register clock arrivals of clk
 set arrivals {}
+set listing {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    lappend arrivals [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    lappend arrivals $time
+    lappend listing [format "%s %.2f" [sta::get_full_name $pin] $time]
 }
 if {[llength $arrivals] < 1000} {
     puts "FAIL inputs: only [llength $arrivals] register clock pins of clk have an arrival"
     puts "FAIL"
     exit 1
 }
+if {[info exists ::env(CLOCK_ARRIVALS)]} {
+    set channel [open $::env(CLOCK_ARRIVALS) w]
+    puts $channel [join [lsort $listing] \n]
+    close $channel
+}
 set arrivals [lsort -real $arrivals]
+set count [llength $arrivals]
 set earliest [lindex $arrivals 0]
 set latest [lindex $arrivals end]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+set low [lindex $arrivals [expr {int($count * 0.01)}]]
+set high [lindex $arrivals [expr {int($count * 0.99)}]]
 puts [format "clk: %d register clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps at the slow corner" \
-    [llength $arrivals] $earliest $latest $mean]
+    $count $earliest $latest $mean]
+puts [format "stage %s, %s: earliest %.1f, 1%% %.1f, mean %.1f, 99%% %.1f, latest %.1f, spread %.1f ps" \
+    $stage $parasitics $earliest $low $mean $high $latest [expr {$latest - $earliest}]]
 
 set skew [expr {$latest - $earliest}]
 if {$skew > $skew_limit} {

@@ -306,26 +306,7 @@ rule scan_enable [expr {$reached == $scan_flops && $scan_flops > 0}] "scan_en re
 
 # scan chains
 # follow each chain from scan_in through the buffers that repair added, checking every flop's clock
-proc clock_source {net} {
-    while {$net ne "NULL"} {
-        foreach term [$net getBTerms] {
-            return [$term getName]
-        }
-        set next NULL
-        foreach term [$net getITerms] {
-            if {![$term isOutputSignal]} continue
-            set inst [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match ICG* $master]} {
-                set next [[$inst findITerm CLK] getNet]
-            } elseif {[regexp {^(BUF|HB)} $master]} {
-                set next [[$inst findITerm A] getNet]
-            }
-        }
-        set net $next
-    }
-    return ""
-}
+source flow/clock_source.tcl
 proc scan_loads {net scan_flop} {
     set loads {}
     set frontier [list $net]

@@ -39,12 +39,12 @@ check-vt-selftest: $(BUILD)/place.odb
 	done
 
 # clock skew and insertion delay at the slow corner
-.PHONY: check-clock-final check-clock-selftest
+.PHONY: check-clock-final check-clock-selftest clock-stages
 
 check-clock-final: $(BUILD)/final.odb
 	$(OPENROAD) scripts/check_clock.tcl
 
-# a 1 ps skew target and a missing database
+# a 1 ps skew target and a missing database, and a build without stage databases
 check-clock-selftest: $(BUILD)/final.odb
 	@if SKEW_LIMIT=1 $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/logs/clock_selftest.log 2>&1; then \
 	    echo "check_clock passed a 1 ps skew target, which it must fail"; exit 1; \
@@ -54,3 +54,11 @@ check-clock-selftest: $(BUILD)/final.odb
 	    echo "check_clock passed a missing database"; exit 1; \
 	fi
 	@grep "^FAIL inputs:" $(BUILD)/logs/clock_selftest.log || { echo "check_clock did not fail inputs"; exit 1; }
+	@if BUILD=$(BUILD)/missing scripts/clock_stages > $(BUILD)/logs/clock_stages_selftest.log 2>&1; then \
+	    echo "clock_stages passed a build without databases"; exit 1; \
+	fi
+	@grep "^FAIL inputs:" $(BUILD)/logs/clock_stages_selftest.log || { echo "clock_stages did not fail inputs"; exit 1; }
+
+# the same figures at every stage from the clock tree to the final database
+clock-stages: $(BUILD)/final.odb
+	scripts/clock_stages

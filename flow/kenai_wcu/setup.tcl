@@ -76,8 +76,8 @@ set max_utilization 0.70
 # timing repair
 set setup_margin 40
 set hold_margin 10
-set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_setup_margin 12
+set eco_hold_margin 10
 
 # clock tree
 set clock_skew_target 60
