@@ -699,8 +699,8 @@ what the stages after each repair lose:
      - 10 ps
      - 5 ps at sign-off, and 5 ps for the detailed route of the changed nets
        and the slew splits. In release 1.0 they cost 1.3 ps and 0.1 ps at FF.
-       On the release 1.0 routing with this flow's ECO scripts, where the
-       router needed three attempts and cleared the surroundings of two cells,
-       the route cost 3.8 ps (runs/margin.rst). The typical corner is not
-       timed in the flow, and its hold was 2 ps above the fast corner's at
-       sign-off.
+       In a trial of these scripts on the release 1.0 routing, where both
+       routes needed retries that cleared more nets, they cost 3.8 and 5.7 ps,
+       which the margin does not cover (runs/margin.rst). The typical corner
+       is not timed in the flow, and its hold was 2 ps above the fast
+       corner's at sign-off.

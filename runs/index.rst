@@ -454,3 +454,47 @@ of the same run.
      - 76,092
      -
      - `release.rst <release.rst>`_
+   * - sign-off margin correlation
+     - 599c50b
+     - release 1.0 final database timed in a flow session with the SDC read before and after the extraction, against the ``signoff`` run
+     - +15.74 before, +1.40 after, +1.7 signoff (SS)
+     - 0
+     - +3.58 before, +3.83 after, +3.8 signoff (FF)
+     -
+     -
+     - 76,092
+     -
+     - `margin.rst <margin.rst>`_
+   * - build comparison
+     - 599c50b
+     - release candidate's and release 1.0 builds compared stage by stage; ``optimize_mirroring`` run again from the same database with several threads and allocator settings
+     -
+     -
+     -
+     -
+     - first difference at the clock tree stage, one cell's orientation
+     - 76,092
+     -
+     - `builds.rst <builds.rst>`_
+   * - clock tree attempts (eight)
+     - 4281164 and trial copies of ``flow/cts.tcl``
+     - clock tree stage on four placements; spread by ``scripts/check_clock.tcl``, 70.3 ps for the chosen one against 76.0 in release 1.0
+     - +2.06 after repair (placement estimate)
+     - 0
+     - +7.62 (FF), estimate
+     -
+     -
+     - 76,092
+     -
+     - `clock-skew.rst <clock-skew.rst>`_
+   * - clock balance after routing
+     - 4281164 with a trial ECO script
+     - release 1.0 threshold-swap database, 420 delay buffers and 238 new taps
+     - -50.35 (SS, estimate)
+     - -407
+     - -67.43 (SS), -58.46 (FF), estimate
+     -
+     -
+     - 76,092
+     -
+     - `clock-skew.rst <clock-skew.rst>`_

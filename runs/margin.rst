@@ -86,3 +86,58 @@ The remaining 0.3 ps of setup is within the rounding of the sign-off report
 and the RVT views that sign-off loads besides the LVT and SLVT ones. It was not
 traced further. The ECO margins are derived from this agreement in
 doc/plan.rst (Timing budgets).
+
+ECO chain with the fix
+----------------------
+
+The ECO stages of this flow (SDC after the parasitics, ``eco_setup_margin``
+12 ps, ``eco_hold_margin`` 8 ps at the time) ran on a copy of the release 1.0
+routed database, stage scripts run by hand on 6 threads. Figures are the
+stages' own reports, which now agree with sign-off's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Notes
+   * - routed, extracted
+     - -32.56
+     - +9.34
+     - -12.78
+     -
+   * - threshold swaps
+     - +16.40
+     - +9.34
+     - -12.79
+     - 570 cells swapped in one round
+   * - routing ECO, before its route
+     - +1.79
+     - +11.72
+     - +8.02
+     - 60 port buffers, 457 cells added or resized
+   * - routing ECO, routed
+     - -25.71
+     - +7.15
+     - +4.27
+     - two DRT-1231 stops, third attempt routed
+   * - last threshold swaps
+     - +14.30
+     - +7.15
+     - +4.27
+     - 99 cells swapped
+   * - slew splits, routed
+     - +14.01
+     - +7.21
+     - -1.39
+     - 17 nets split, two DRT-1231 stops, third attempt routed
+
+The detailed route of the changed nets cost 3.8 ps of hold at FF, against
+1.3 ps in release 1.0, where the first retry sufficed. The slew splits' route
+cost another 5.7 ps on a shift path (``u_rsp_xbar/station[6].word[46]`` QN to
+``station[7].word[42]`` SI). Which of the nets routed again moved it was not
+traced. No hold repair follows the slew splits, so
+the hold margin was raised to 10 ps; the loss of a route with retries is not
+bounded by it, and it stays a listed weakness.

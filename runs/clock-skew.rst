@@ -1,0 +1,170 @@
+Clock skew
+==========
+
+The plan's skew target for ``clk`` is 60 ps at SS across the register clock
+pins (doc/plan.rst, Clocks). Release 1.0 ended at 109.5 ps. Every figure here
+comes from ``scripts/check_clock.tcl``, which ``scripts/clock_stages`` runs on
+each stage's database: before routing the clock wires are estimated as the
+clock tree stage estimates them (M5 resistance), after routing they are
+extracted.
+
+Release 1.0, stage by stage
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Earliest (ps)
+     - 1% (ps)
+     - Mean (ps)
+     - 99% (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - cts
+     - estimate
+     - 286.8
+     - 291.7
+     - 315.9
+     - 348.9
+     - 362.7
+     - 76.0
+   * - grt
+     - estimate
+     - 287.0
+     - 291.9
+     - 316.0
+     - 348.9
+     - 362.9
+     - 75.9
+   * - route
+     - extracted
+     - 302.7
+     - 308.6
+     - 338.8
+     - 377.3
+     - 414.8
+     - 112.1
+   * - eco
+     - extracted
+     - 302.7
+     - 308.6
+     - 338.8
+     - 377.3
+     - 414.8
+     - 112.1
+   * - eco_route
+     - extracted
+     - 302.6
+     - 309.1
+     - 338.7
+     - 376.3
+     - 412.1
+     - 109.4
+   * - eco_swap, eco_slew, final
+     - extracted
+     - 302.6
+     - 309.1
+     - 338.7
+     - 376.3
+     - 412.1
+     - 109.5
+
+The spread grows only at the detailed route, by 36 ps. No repair or ECO stage
+touches the clock: they move it by at most 2.7 ps, and the slew splits split
+no clock net. The routed clock is 23 ps later on average than its estimate,
+and not evenly:
+
+- The root chain adds 6 to 7 ps. Below it, the west half of the register tree
+  gains 11.6 ps at its first split and 17.9 ps at the second, the east half 8.3
+  and 9.4 ps, so the two halves end about 10 ps apart. The two halves mirror
+  each other in the placement, so the difference is in how their trunk nets
+  were routed.
+- The eight leaves of the latest 60 registers (x 88 to 109 um, y 109 to 123
+  um) hang on buffers at y 11 and 44 um, so their clock crosses the macro row
+  down and back up. Routed, they gained 46 to 54 ps against 23 on average, and
+  ended 50 to 75 ps after the mean.
+- The clones of the request crossbar's lane 7 gates at the east edge gained
+  only 6 to 8 ps and ended 33 to 36 ps before the mean.
+
+Attempts
+--------
+
+Each attempt ran the clock tree stage on the placement named, and was judged
+by the script above on its clock tree database, with the stage's setup and
+hold after legalization. The release 1.0 figure on the same measure is 76.0
+ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 14 22
+
+   * - Attempt
+     - Placement and tree
+     - Spread (ps)
+     - Result
+   * - Leaves across the macro row hung again, every leaf with any buffer 60 um
+       or more south of it above (255 leaves)
+     - output drivers at their pins, no mirroring pass
+     - not measured
+     - ungated registers -46.9 to +59.5 ps from the mean, stopped
+   * - One tree per band: the ``clk`` sinks split at the macro row's middle,
+       each half on a root buffer of its own, trees built by ``-clk_nets``
+       and the later half delayed at its root
+     - as above
+     - 185.9
+     - mean 427.6 ps, 110 ps after the plain tree's, not traced; dropped
+   * - Leaves 60 um or more north of their parent hung again (11 leaves)
+     - as above
+     - 151.7
+     - the builder put a third delay buffer on the register tree's root
+       chain, every register came 21 ps later, 383 gates needed delay buffers
+       and some ended 115 ps late
+   * - No leaf hung again
+     - as above
+     - 149.5
+     - the same third delay buffer: the placement, not the re-hang, caused it
+   * - Leaves 60 um or more north of their parent hung again
+     - release 1.0 placement
+     - 68.7
+     - setup +0.6 ps, hold +9.6 ps at FF
+   * - The builder's delay buffers removed from the root chains
+     - release 1.0 placement
+     - 137.8
+     - ungated registers 31 ps earlier, gated ones not brought down to them
+       (mean of all 341.3 ps), hold -46 ps at SS and -48 ps at FF. The run's
+       script still moved the removed buffers' entries, so it is not a clean
+       measure. Corrected runs on the two other placements ended before they
+       wrote their databases and were not repeated
+   * - No mirroring pass at the placement, no output driver moved
+     - placement without the mirroring pass
+     - not measured
+     - the third root delay buffer again
+   * - Leaves 60 um or more north of their parent hung again
+     - output drivers at their pins, mirroring pass kept at the placement
+     - 70.3
+     - two root delay buffers as in release 1.0, setup +2.1 ps, hold +7.6 ps
+       at FF; taken for release 1.1
+
+A balance after routing was tried as well, on the release 1.0 database after
+its threshold swaps. Every group of registers behind one leaf or one gate more
+than 12 ps from the mean got delay buffers ahead of it when early, or a nearer
+tap when late. That took 420 delay buffers and 238 new taps, and the estimate
+of the new wires put the spread at 78.9 ps, but setup fell to -50 ps and hold
+to -67 ps at SS and -58 ps at FF, with 5.2 and 6.7 ns of total negative hold
+slack. It was not carried into the ECO.
+
+What limits it
+--------------
+
+The tree builder balances its gate tree against its register tree by delay
+buffers on their root chains, and the count follows small changes of the
+placement. The gates are hung on the tree afterwards against the register
+mean, so a third buffer there breaks the hanging. The routed trunk nets gain
+unequal delay over their estimate, and the routed spread stays about 35 ps
+above the estimate at the clock tree stage. A tree built per band lost the
+builder's trees for the gated nets. Closing the target needs the gate hanging
+made independent of the builder's root chains, and the trunk nets routed as
+estimated (a non-default rule or fixed layers for the upper levels), which
+were not tried in this release.

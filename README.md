@@ -114,6 +114,8 @@ three fit the machine side by side.
 | `make signoff` | every stage to the GDS, the views and pictures, the whole `signoff run` with `--record`, and the own checks on the final database |
 | `make check-floorplan`, `check-floorplan-final` | holds the global-placement or final database and the flow settings to the floorplan and scan rules |
 | `make check-clock-final` | insertion delay and spread of `clk` at the slow corner against the 60 ps skew target |
+| `make clock-stages` | the same figures at every stage from the clock tree to the final database, in `reports/clock_stages.txt` |
+| `scripts/compare_builds FIRST SECOND` | input stamps and database checksums of two build folders stage by stage, and the first differing objects |
 | `make check-scan`, `check-scan-final` | shifts a pattern through every scan chain of the placed or final netlist in Icarus |
 | `make check-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make check-vt`, `check-vt-final` | SLVT share of the placed or final cells against 32% |
@@ -219,7 +221,4 @@ attempt routed to 0 markers and the slew splits routed in one.
   is an estimate.
 - CI took 13.1 minutes in a rehearsal on a clean clone of 28da840 with an
   empty HOME, beside the release run's clock tree and global route.
-- The procedure that traces a clock to its source is repeated in
-  `flow/scan.tcl` and `scripts/check_floorplan.tcl`.
-- The session set-up of `flow/eco_slew.tcl` (corners, wire RC, SDC, report
-  file) repeats that of `flow/eco_route.tcl`.
+
