@@ -498,3 +498,14 @@ of the same run.
      - 76,092
      -
      - `clock-skew.rst <clock-skew.rst>`_
+   * - release 1.1 attempt
+     - 4281164
+     - ``make signoff THREADS=8`` in one command from an empty build folder in a clone next to the working checkout (SIGNOFF FAIL, 28 passed, slack failed on one hold endpoint) and a second build to the global route
+     - +13.1 (SS, signoff)
+     - 0
+     - -3.6 (FF), signoff
+     - 0
+     - routing, drc and lvs pass; worst slew 286.8 ps at SS
+     - 76,092
+     -
+     - `release.rst <release.rst>`_

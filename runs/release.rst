@@ -1,3 +1,180 @@
+Release 1.1 attempt
+===================
+
+The release 1.1 flow is commit 4281164. ``make signoff THREADS=8`` ran in one
+command in a clean clone of main at that commit, placed next to the working
+checkout, with an empty build folder, from 12:03 on 23 December. Beside it
+ran a second build of the same commit to the global route (``make grt
+THREADS=8`` in another clone), a CI rehearsal and an ECO trial on a copy of
+the release 1.0 database (runs/margin.rst).
+
+The attempt does not make release 1.1. The routing ECO's detailed route took
+hold at FF from +10.0 ps to -3.9 ps, no later stage repairs hold, and the flow
+ended at -3.6 ps at FF (below). Release 1.0 stays the signed-off release.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - result
+   * - placement
+     - 775 output drivers moved onto their pins and 15 pin buffers inserted
+   * - clock tree
+     - two delay buffers on the root chains as in release 1.0, 11 leaves hung
+       again, 50 delay buffers ahead of early gates; setup +2.06 ps at SS,
+       hold +7.62 ps at FF after legalization (placement estimate)
+   * - global route
+     - no overflow; setup -37.08 ps at SS and hold +2.99 ps at FF after its
+       repairs, against -0.19 and +0.36 ps in release 1.0
+   * - detailed route
+     - 28.4 minutes on 14 threads, 19.9 GB
+   * - first threshold swap
+     - 613 cells swapped, setup -55.23 to +14.12 ps at SS, hold -8.17 ps at
+       FF (the SDC read after the extraction)
+   * - routing ECO
+     - 56 port buffers, 1,113 cells added or resized, 2,144 changed nets and
+       19,803 nets of 11,817 neighbouring cells routed again (657 and 7,042
+       in release 1.0). Before the route setup +12.32 ps, hold +10.00 ps at
+       FF on the estimate; the first attempt stopped on DRT-1231, the second
+       routed to 0 markers; routed, setup +5.01 ps at SS, hold +4.95 ps at SS
+       and -3.88 ps at FF
+   * - last threshold swap
+     - 19 cells swapped, setup +12.82 ps at SS
+   * - slew splits
+     - 41 pins over 288 ps at SS or FF, 14 nets split, no port net among
+       them; routed in one attempt; setup +13.08 ps at SS, hold +5.05 ps at
+       SS and -3.62 ps at FF
+   * - final, GDS, views, pictures
+     - built
+
+The hold miss is one endpoint, ``u_bank7/u_mask_ram/u_mask/raddr_in[3]``,
+from ``u_bank7/data_addr[5]``. Its capture clock reaches the macro through
+``clkbuf_1_1_0_clk`` with 52.2 ps and ``sram_clkbuf_22`` with 79.0 ps; in the ECO trial on the
+release 1.0 routing the same buffer took 21.9 ps on a fast hold path. The routing
+ECO routed about three times as many nets again as in release 1.0, since
+the 10 ps hold margin and the output drivers at the pins gave it more cells to
+add, and a clock net routed again among them would explain the change. That
+was not traced. Keeping the clock nets out of the ECO's route, and a hold
+repair after the slew splits, are the next steps.
+
+Comparable builds
+-----------------
+
+Stage checksums of the release build (``reports/STAGE.odb.md5``), of the
+second build, and of the trial that chose the clock tree (runs/clock-skew.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release build
+     - second build
+     - trial
+   * - synth
+     - 6ee7168e...
+     - same
+     -
+   * - floorplan
+     - e81bda26...
+     - same
+     -
+   * - pdn
+     - 07ef5c21...
+     - same
+     -
+   * - gpl
+     - 546fe657...
+     - same
+     - same
+   * - place
+     - 805292e1...
+     - same
+     - same
+   * - cts
+     - e640af36...
+     - same
+     - same
+   * - grt
+     - 7d49c694...
+     - same
+     -
+   * - route
+     - aa3fb6fa...
+     -
+     -
+   * - eco
+     - 4d3070c7...
+     -
+     -
+   * - eco_route
+     - 105bb267...
+     -
+     -
+   * - eco_swap
+     - 6dce3f63...
+     -
+     -
+   * - eco_slew
+     - 4f3585b4...
+     -
+     -
+   * - final
+     - 7f7c14e2...
+     -
+     -
+
+Synthesis, the floorplan, the power grid and global placement also equal
+release 1.0's. Without the mirroring pass at the clock tree stage, three
+clock tree runs of one placement and two global routes gave equal databases.
+The second build stopped at the global route for time, so the detailed route
+and the ECO stages were not compared.
+
+Clock spread
+------------
+
+``scripts/check_clock.tcl`` on the final database: earliest 312.4 ps, 1%
+318.0, mean 354.0, 99% 388.4, latest 395.6 ps, spread 83.2 ps against 109.5
+ps in release 1.0 and the 60 ps target. At the clock tree stage it was 70.3
+ps (76.0 in release 1.0).
+
+``make clock-stages`` in the same run (``reports/clock_stages.txt``):
+
+.. code-block:: text
+
+   stage      parasitics            earliest        1%      mean       99%    latest    spread
+   cts        placement estimate       289.2     294.6     318.3     343.7     359.5      70.3
+   grt        placement estimate       289.2     294.6     318.3     343.7     359.5      70.3
+   route      extracted                314.3     319.8     357.4     392.6     401.0      86.7
+   eco        extracted                314.3     319.8     357.4     392.6     401.0      86.7
+   eco_route  extracted                312.3     318.0     354.1     388.3     395.5      83.2
+   eco_swap   extracted                312.3     318.0     354.1     388.3     395.5      83.2
+   eco_slew   extracted                312.4     318.0     354.0     388.4     395.6      83.2
+   final      extracted                312.4     318.0     354.0     388.4     395.6      83.2
+
+The detailed route added 16.4 ps here against 36.1 ps in release 1.0, since
+the leaves that crossed the macro row hang near their registers now, and the
+routing ECO took 3.5 ps off again.
+
+Sign-off
+--------
+
+The whole sign-off run (excerpt in ``runs/release11_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL kenai_wcu (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, levels, faults, record
+
+``lock`` compared the locked limits and passed. ``slack`` failed on hold at
+FF in both modes on the one endpoint above; setup was +13.1 ps at SS. The own
+checks: floorplan, scan (nine chains), xprop and threshold mix (0.85% SLVT) pass, ``check-clock-final``
+fails at 83.2 ps. ``signoff run --release`` was not run, since the run had
+failed. Power 131.7 mW, IR drop 1.76%, port skew 41.1 ps, worst slew 286.8
+ps at SS and 276.1 ps at FF.
+
 Release 1.0
 ===========
 

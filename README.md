@@ -13,6 +13,29 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 The picture is the final database of release 1.0 (macros dark, standard
 cells light, pins red).
 
+## Release 1.1 attempt
+
+The release 1.1 flow is commit 4281164. Since release 1.0 it reads the SDC
+after the extracted parasitics in every ECO stage, as sign-off does, which
+had made the ECO read setup 14 ps better than sign-off (runs/margin.rst);
+derives the ECO margins in doc/plan.rst (Timing budgets) and sets them to 12
+ps of setup and 10 ps of hold; places every output driver at its pin; hangs
+the clock leaves that crossed the macro row on a nearby tap; drops the
+mirroring pass at the clock tree stage, whose result followed the heap layout
+(runs/builds.rst); writes each stage's database checksum to the build's
+reports; and adds `make clock-stages` and `scripts/compare_builds`.
+
+`make signoff THREADS=8` on 4281164, in a clean clone next to the working
+checkout with an empty build folder, ended **SIGNOFF FAIL** with 28 checks
+passed and `lock` judged: one hold endpoint at FF misses by 3.6 ps
+(`u_bank7/data_addr[5]` to the mask macro's `raddr_in[3]`). Setup at SS was
++13.1 ps, and the flow's own figures equalled sign-off's to 0.01 ps. The
+routing ECO's detailed route lost 13.9 ps of hold at FF, and no later stage
+repairs hold (runs/release.rst). The clock spread fell from 109.5 to 83.2 ps,
+and no cell pin comes within 10% of the slew limit (worst 286.8 ps at SS).
+So there is no release 1.1 and no `release-1.1` tag; release 1.0 below stays
+the signed-off release.
+
 ## Release 1.0
 
 Release 1.0 is commit 3f77cfa, tagged `release-1.0`. `make signoff
@@ -185,25 +208,32 @@ attempt routed to 0 markers and the slew splits routed in one.
 
 `signoff/pending` is empty. Open, and weaknesses, with their causes:
 
-- Clock skew (own target): the register clock pins of `clk` spread 109.5
-  ps at SS against the 60 ps target (`make check-clock-final` fails, so
-  `make signoff` ends with status 2). The latest 60 pins hang on eight
-  ungated leaves at x 88 to 109 um, y 109 to 123 um, 50 to 70 ps above the
-  mean: the tree builder hung them on a south-band subtree, so their clock
-  crosses the macro row twice. Without them the tree still spans about 67
-  ps between its first and 99th percentile (runs/release.rst, Clock skew).
-  Two trials after the release, at the clock tree stage only and not
-  committed, hung such leaves on a tap of their own band: the six that
-  cross the macro row took the stage's spread from 75.7 to 66.3 ps, with
-  setup and hold unchanged; taking every band change made it 76.6. Port skew, which the port budgets rest on, is met.
-- Thin margins: setup +1.7 ps at SS and hold +3.8 ps at FF in the sign-off
-  run. The flow's own extraction read setup 14 ps better on the same
-  database, and the cause was not traced. The global route and the clock
-  tree database did not repeat the release candidate's build, so a rebuild
-  can end with other slack; `make signoff` records what it got.
-- The slew splits leave output port nets alone: the worst slew, 313.7 ps
-  at SS against 320, is on such a net (`fl_data[89]`, driven by its port
-  inverter).
+- Release 1.1 is not made: its run (4281164) misses hold at FF by 3.6 ps
+  on one endpoint, after the routing ECO's detailed route took hold at FF
+  from +10.0 to -3.9 ps. That ECO routed 2,144 changed nets and 19,803
+  neighbouring ones again, three times release 1.0's, and the failing
+  path's clock reaches its macro 30 ps later than on the same branch in a
+  trial. Whether a clock net was routed again there was not traced. The
+  slew splits can lose hold the same way: 5.7 ps at FF in a trial on the
+  release 1.0 routing (runs/margin.rst). No stage repairs hold after them.
+- Clock skew (own target): 109.5 ps at SS in release 1.0 and 83.2 ps in the
+  release 1.1 run, against 60 ps (`make check-clock-final` fails). The
+  spread grows 36 ps at the detailed route, where the trunk nets of the
+  register tree's two halves gained unequal delay and the leaves that
+  crossed the macro row gained the most. Eight attempts at the clock tree
+  stage and one after routing are recorded in runs/clock-skew.rst; the best
+  at that stage gave 68.7 ps and the one taken 70.3 ps. The tree builder's
+  delay buffers on its root chains change with small placement changes and
+  then spoil the gate hanging. The miss is not in `signoff/pending`, since
+  `signoff` fails a pending row on a check that passes, and its `clocks`
+  check passes (port skew 41.1 ps).
+- The output port nets are no longer near the slew limit in the cell pins
+  that `signoff` checks. The slew at the port itself, past the driver's
+  wire, is not checked by `signoff` and was not measured in the release 1.1
+  run; in release 1.0 it reached 387.7 ps at `scan_out[2]`.
+- Builds of one commit repeat up to the global route (three clock tree runs
+  and two global routes equal, runs/release.rst). The detailed route and the
+  ECO stages of two builds were not compared.
 - The cell count is 76,092 against about 50,000, mostly in the two ports
   (runs/entries.rst).
 - The mutant `state == REQUEST` stuck at 1 in the flush unit's line
@@ -219,6 +249,7 @@ attempt routed to 0 markers and the slew splits routed in one.
   interface). Urgent drains are not affected.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
-- CI took 13.1 minutes in a rehearsal on a clean clone of 28da840 with an
-  empty HOME, beside the release run's clock tree and global route.
+- CI took 13.8 minutes in a rehearsal on a clean clone of 4281164 with an
+  empty HOME, beside the release 1.1 run's detailed route and a second
+  build.
 
