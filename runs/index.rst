@@ -7,9 +7,10 @@ nets, 10% on the macros, and 35 ps setup uncertainty. Cells are counted
 after synthesis and include the 24 macros. Hold is judged only
 after the clock tree, and overflow and DRC only after routing, so those
 columns stay empty until then. Area is the placed standard-cell and macro
-area. The routed layout picture of the newest run is ``runs/final.png`` (the
-release 1.0 run), and ``runs/congestion.png`` is the global-route guide density
-of the same run.
+area. The routed layout picture of the signed-off release is ``runs/final.png``
+(the release 1.0 run), and ``runs/congestion.png`` is the global-route guide
+density of the same run. The newest run, the release 1.1 attempt, has its
+pictures in ``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png``.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +510,14 @@ of the same run.
      - 76,092
      -
      - `release.rst <release.rst>`_
+   * - ECO chain with the SDC after the parasitics
+     - 4281164 scripts, margins 12 and 8 ps
+     - stages eco to eco_slew run by hand on a copy of the release 1.0 routed database, 6 threads
+     - +14.01 (SS, flow, agrees with signoff)
+     - 0
+     - +7.21 (SS), -1.39 (FF), flow
+     -
+     - 0 router markers after third attempts in both routes
+     - 76,092
+     -
+     - `margin.rst <margin.rst>`_

@@ -61,6 +61,9 @@ add, and a clock net routed again among them would explain the change. That
 was not traced. Keeping the clock nets out of the ECO's route, and a hold
 repair after the slew splits, are the next steps.
 
+``runs/attempt-1.1_final.png`` is the routed layout of this run and
+``runs/attempt-1.1_congestion.png`` its global-route guide density.
+
 Comparable builds
 -----------------
 
