@@ -1,5 +1,6 @@
-# detailed route of the routing ECO, of its design-rule pass and of the slew splits, on the database that
-# flow/eco_route.tcl or flow/eco_slew.tcl wrote for the stage named by ECO_TARGET (eco_route, eco_fix or eco_slew)
+# detailed route of the routing ECO, its design-rule pass, the slew splits and the hold ECO, on the database that
+# flow/eco_route.tcl or flow/eco_slew.tcl wrote for the stage named by ECO_TARGET (eco_route, eco_fix, eco_slew or
+# eco_hold)
 # the router can stop with DRT-1231 on a pin whose net kept its wire, outside the reach that flow/eco_route.tcl
 # clears around each changed cell. This stage then names the pin's cell in $build/${target}_retry.txt and exits with
 # status 3, and the make rule runs it again from the same database with the signal wires of that cell and of its

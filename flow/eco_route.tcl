@@ -1,12 +1,15 @@
 source $::env(FLOW_SETUP)
 set_thread_count $threads
-# the stage runs twice. The routing ECO (eco_route) starts from the threshold swaps on the routed database. The
-# design-rule pass (eco_fix, ECO_RULES=1) starts from the routing ECO's own wires and extraction and repairs only
+# the stage runs in three modes. The routing ECO (eco_route) starts from the threshold swaps on the routed database.
+# The design-rule pass (eco_fix, ECO_RULES=1) starts from the routing ECO's own wires and extraction and repairs only
 # slew, capacitance, fanout and hold: the nets that the routing ECO routed again came out longer than the
-# estimates that its repairs used, and in the clean rebuild 7 pins ended over the slew limit at SS
+# estimates that its repairs used, and in the clean rebuild 7 pins ended over the slew limit at SS. The hold ECO
+# (eco_hold, ECO_HOLD=1) starts from the slew splits' wires and extraction and repairs hold alone, with no cell
+# beside a changed one losing its wires
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "eco"}]
 set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco_route"}]
 set rules_only [expr {[info exists ::env(ECO_RULES)] && $::env(ECO_RULES)}]
+set hold_only [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD)}]
 # the extraction of the stage before (the threshold swaps, or the routing ECO's detailed route), made on its own copy
 # of the routed database, since extract_parasitics drops the router's patches from the database it runs on. A swap
 # changes no net, so the names still match; a net that this stage changes is estimated from its placement until it
@@ -81,10 +84,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 note "[llength $unbuffered] ports without a buffer: [lsort $unbuffered]"
-if {$rules_only && [llength $unbuffered]} {
-    error "the design-rule pass found ports without a buffer, which the routing ECO buffers"
+if {($rules_only || $hold_only) && [llength $unbuffered]} {
+    error "$target found ports without a buffer, which the routing ECO buffers"
 }
-if {!$rules_only} {
+if {!$rules_only && !$hold_only} {
     foreach name $buffered {
         set_dont_touch [get_nets $name]
     }
@@ -110,20 +113,25 @@ if {!$rules_only} {
 # slew buffers' own nets and the nets routed again beside them came out of the routing ECO at up to 347 ps, 36%
 # over the 256 ps that the margin aims at, so the design-rule pass, whose new nets are estimated the same way,
 # aims at 224 ps
+# the hold ECO leaves the design rules to the slew splits before it: a hold buffer drives a short net to one pin
 set rules_margin [expr {$rules_only ? 30 : 20}]
-repair_design -slew_margin $rules_margin -cap_margin $rules_margin -max_utilization $utilization
-report_slack "after design repair"
+if {!$hold_only} {
+    repair_design -slew_margin $rules_margin -cap_margin $rules_margin -max_utilization $utilization
+    report_slack "after design repair"
+}
 
 # setup, for what the port buffers and the design repair cost
 # the design-rule pass leaves setup to the threshold swaps that follow it, which need no new wire
-if {!$rules_only} {
+if {!$rules_only && !$hold_only} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $utilization
     report_slack "after setup repair"
 }
 
 # hold at both corners
+# the hold ECO comes after the last setup repair, so its buffers keep the setup margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -max_utilization $utilization
+set setup_guard [expr {$hold_only ? [list -setup_margin $eco_setup_margin] : {}}]
+repair_timing -hold -hold_margin $eco_hold_margin {*}$setup_guard -max_buffer_percent 5 -max_utilization $utilization
 report_slack "after hold repair"
 
 # legalization of the new and resized cells only
@@ -171,10 +179,18 @@ foreach net [$block getNets] {
 }
 
 # neighbours of the changed cells
-source flow/eco_neighbours.tcl
-set neighbours [eco_neighbours $block $changed 1.5]
-set cleared [llength [eco_clear_nets $neighbours]]
-note "$rerouted nets to route again, and $cleared nets of [dict size $neighbours] neighbouring cells"
+# the hold ECO keeps them: in the release 1.1 attempt the routing ECO routed 2,144 changed nets and 19,803 nets of
+# neighbouring cells again, and a kept path into a mask macro whose two buffer nets came out shorter lost 14 ps of
+# hold at FF, after its hold repair had judged the path on the old wires (runs/release.rst). The hold ECO routes
+# only the nets that it changes, and the neighbours of a pin that the router names (flow/eco_droute.tcl)
+if {$hold_only} {
+    note "$rerouted nets to route again"
+} else {
+    source flow/eco_neighbours.tcl
+    set neighbours [eco_neighbours $block $changed 1.5]
+    set cleared [llength [eco_clear_nets $neighbours]]
+    note "$rerouted nets to route again, and $cleared nets of [dict size $neighbours] neighbouring cells"
+}
 
 # guides for the nets without a wire
 # the global route runs once, after the repairs. With its incremental mode open during them, a setup repair on

@@ -14,7 +14,7 @@ ECO_SLEW_INPUTS = flow/eco_slew.tcl flow/eco_session.tcl flow/eco_droute.tcl flo
 # attempts of the ECO's detailed route; the last one routes every signal net again from its guide
 ECO_ROUTE_ATTEMPTS ?= 4
 
-.PHONY: cts grt route eco eco-route eco-fix eco-swap eco-slew
+.PHONY: cts grt route eco eco-route eco-fix eco-swap eco-slew eco-hold
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -24,6 +24,7 @@ eco-route: $(BUILD)/eco_route.odb
 eco-fix: $(BUILD)/eco_fix.odb
 eco-swap: $(BUILD)/eco_swap.odb
 eco-slew: $(BUILD)/eco_slew.odb
+eco-hold: $(BUILD)/eco_hold.odb
 
 $(BUILD)/cts.md5: FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -48,6 +49,9 @@ $(BUILD)/eco_swap.md5: FORCE
 
 $(BUILD)/eco_slew.md5: FORCE
 	$(call stamp,$(ECO_SLEW_INPUTS))
+
+$(BUILD)/eco_hold.md5: FORCE
+	$(call stamp,$(ECO_ROUTE_INPUTS))
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl > /dev/null
@@ -115,6 +119,14 @@ $(BUILD)/eco_slew.odb: $(BUILD)/eco_swap.odb $(BUILD)/eco_slew.md5
 	$(call eco_droute,eco_slew)
 	$(call checksum)
 
+# hold at every corner on the slew splits' extracted wires, the last timing repair; only the nets that it changes
+# are routed again
+$(BUILD)/eco_hold.odb: $(BUILD)/eco_slew.odb $(BUILD)/eco_hold.md5
+	ECO_SOURCE=eco_slew ECO_TARGET=eco_hold ECO_HOLD=1 THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
+	    -log $(BUILD)/logs/eco_hold.log flow/eco_route.tcl > /dev/null
+	$(call eco_droute,eco_hold)
+	$(call checksum)
+
 FINAL_INPUTS = flow/final.tcl $(FLOW_SETUP)
 GDS_INPUTS = flow/gds.py $(FLOW_SETUP)
 
@@ -129,7 +141,7 @@ $(BUILD)/final.md5: FORCE
 $(BUILD)/gds.md5: FORCE
 	$(call stamp,$(GDS_INPUTS))
 
-$(BUILD)/final.odb: $(BUILD)/eco_slew.odb $(BUILD)/final.md5
+$(BUILD)/final.odb: $(BUILD)/eco_hold.odb $(BUILD)/final.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null
 	$(call checksum)
 

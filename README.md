@@ -130,7 +130,7 @@ three fit the machine side by side.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
 | `make cts`, `grt`, `route` | clock tree with repair, global route with design, setup and hold repair, detailed route |
-| `make eco`, `eco-route`, `eco-swap`, `eco-slew` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again |
+| `make eco`, `eco-route`, `eco-swap`, `eco-slew`, `eco-hold` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again, then hold at both corners on the extracted wires with only the changed nets routed again |
 | `make eco-fix` | a trial stage outside the chain: design rules and hold again on the routing ECO's extracted wires, with the changed nets and their neighbours routed again; it made slew worse (runs/release.rst) |
 | `make final`, `gds` | fill and decap, and the GDS stream |
 | `make pictures` | the routed layout picture and the global-route guide density picture |
