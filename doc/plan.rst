@@ -692,15 +692,19 @@ what the stages after each repair lose:
      - Derivation
    * - ``eco_setup_margin``
      - 12 ps
-     - 10 ps at sign-off, and 2 ps for the slew splits, which follow the last
-       threshold swaps and route their nets again. In release 1.0 that stage
-       moved setup at SS by +0.2 ps.
+     - 10 ps at sign-off, and 2 ps for the slew splits and the hold ECO,
+       which follow the last threshold swaps and route their nets again. In
+       release 1.0 the slew splits moved setup at SS by +0.2 ps; on the
+       release 1.1 attempt's routing the hold ECO moved it by -0.1 ps (trial
+       t12a, runs/release.rst). The hold ECO's buffers keep this margin.
    * - ``eco_hold_margin``
      - 10 ps
-     - 5 ps at sign-off, and 5 ps for the detailed route of the changed nets
-       and the slew splits. In release 1.0 they cost 1.3 ps and 0.1 ps at FF.
-       In a trial of these scripts on the release 1.0 routing, where both
-       routes needed retries that cleared more nets, they cost 3.8 and 5.7 ps,
-       which the margin does not cover (runs/margin.rst). The typical corner
-       is not timed in the flow, and its hold was 2 ps above the fast
-       corner's at sign-off.
+     - 5 ps at sign-off, and 5 ps for the detailed route of the hold ECO's
+       changed nets, the last routing. On the release 1.1 attempt's routing
+       that route cost 0.6 ps at FF (trial t12a). The routing ECO before it
+       repairs to the same margin but routes the nets of neighbouring cells
+       again too, which cost 13.9 ps at FF in the release 1.1 attempt and
+       3.8 ps in a trial on the release 1.0 routing; the slew splits cost
+       5.7 ps in that trial (runs/margin.rst). The hold ECO repairs what
+       they lose. The typical corner is not timed in the flow, and its hold
+       was 2 ps above the fast corner's at sign-off.

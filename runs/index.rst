@@ -521,3 +521,14 @@ pictures in ``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png
      - 76,092
      -
      - `margin.rst <margin.rst>`_
+   * - hold ECO trial t12a
+     - 44502c2 scripts
+     - stages eco_hold and final run by hand on a copy of the release 1.1 attempt's slew-split database, 8 threads; signoff parasitics, slack, clocks and electrical
+     - +13.0 (SS, signoff)
+     - 0
+     - +12.3 (SS), +11.3 (TT), +9.4 (FF), signoff
+     -
+     - 0 router markers in the first attempt
+     - 76,092
+     -
+     - `hold-eco.rst <hold-eco.rst>`_

@@ -62,3 +62,20 @@ check-clock-selftest: $(BUILD)/final.odb
 # the same figures at every stage from the clock tree to the final database
 clock-stages: $(BUILD)/final.odb
 	scripts/clock_stages
+
+# slew at the output ports on the hold ECO's extraction; signoff checks cell pins only
+.PHONY: check-port-slew check-port-slew-selftest
+
+check-port-slew: $(BUILD)/final.odb
+	$(OPENROAD) scripts/port_slew.tcl
+
+# a 100 ps limit and a missing database
+check-port-slew-selftest: $(BUILD)/final.odb
+	@if PORT_SLEW_LIMIT=100 $(OPENROAD) scripts/port_slew.tcl > $(BUILD)/logs/port_slew_selftest.log 2>&1; then \
+	    echo "port_slew passed a 100 ps limit, which it must fail"; exit 1; \
+	fi
+	@grep "^FAIL port_slew:" $(BUILD)/logs/port_slew_selftest.log || { echo "port_slew did not fail port_slew"; exit 1; }
+	@if PORT_SLEW_DB=$(BUILD)/missing.odb $(OPENROAD) scripts/port_slew.tcl > $(BUILD)/logs/port_slew_selftest.log 2>&1; then \
+	    echo "port_slew passed a missing database"; exit 1; \
+	fi
+	@grep "^FAIL inputs:" $(BUILD)/logs/port_slew_selftest.log || { echo "port_slew did not fail inputs"; exit 1; }

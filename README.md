@@ -199,14 +199,16 @@ and `make signoff` builds every stage from an empty build folder. Its
 global route ends with no overflow. The ECO on the routed database swaps
 thresholds, buffers the ports, repairs design rules, setup and hold,
 routes the changed nets and their neighbours again, swaps thresholds once
-more, and last puts a buffer halfway along each net still within 10% of
-the slew limit, routing only the split nets again (runs/eco.rst,
-runs/slew-split.rst). When an ECO's detailed route stops on a pin without
-access (DRT-1231), the make rule starts it again with that cell's
-surroundings cleared; in the release 1.0 run the routing ECO's second
+more, puts a buffer halfway along each net still within 10% of the slew
+limit, routing only the split nets again, and last repairs hold at both
+corners on the extracted wires, routing only the nets that it changed
+(runs/eco.rst, runs/slew-split.rst, runs/hold-eco.rst). When an ECO's
+detailed route stops on a pin without access (DRT-1231), the make rule
+starts it again with that cell's surroundings cleared; in the release 1.0 run the routing ECO's second
 attempt routed to 0 markers and the slew splits routed in one.
 
-`signoff/pending` is empty. Open, and weaknesses, with their causes:
+`signoff/pending` holds one row, the project's own clock skew target.
+Open, and weaknesses, with their causes:
 
 - Release 1.1 is not made: its run (4281164) misses hold at FF by 3.6 ps
   on one endpoint, after the routing ECO's detailed route took hold at FF
@@ -224,9 +226,11 @@ attempt routed to 0 markers and the slew splits routed in one.
   stage and one after routing are recorded in runs/clock-skew.rst; the best
   at that stage gave 68.7 ps and the one taken 70.3 ps. The tree builder's
   delay buffers on its root chains change with small placement changes and
-  then spoil the gate hanging. The miss is not in `signoff/pending`, since
-  `signoff` fails a pending row on a check that passes, and its `clocks`
-  check passes (port skew 41.1 ps).
+  then spoil the gate hanging. The miss stands in `signoff/pending` under
+  the key `flow:check-clock-final`. `signoff` reads a key that is not one of
+  its own configurations as the project's and judges nothing under it; a
+  row under its `clocks` check would fail, since that check passes (port
+  skew 41.1 ps).
 - The output port nets are no longer near the slew limit in the cell pins
   that `signoff` checks. The slew at the port itself, past the driver's
   wire, is not checked by `signoff` and was not measured in the release 1.1
