@@ -1,3 +1,10 @@
+# a selftest step: the command (1), logged to (2), must exit non-zero and print the FAIL line of rule (4);
+# (3) names the case in the message
+define expect_fail
+	@if $(1) > $(2) 2>&1; then echo "$(3) passed, which it must fail"; exit 1; fi
+	@grep "^FAIL $(4):" $(2) || { echo "$(3) did not fail $(4)"; exit 1; }
+endef
+
 .PHONY: check-xprop check-xprop-selftest check-vt check-vt-final check-vt-selftest
 
 # unknown control outputs
@@ -46,18 +53,9 @@ check-clock-final: $(BUILD)/final.odb
 
 # a 1 ps skew target and a missing database, and a build without stage databases
 check-clock-selftest: $(BUILD)/final.odb
-	@if SKEW_LIMIT=1 $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/logs/clock_selftest.log 2>&1; then \
-	    echo "check_clock passed a 1 ps skew target, which it must fail"; exit 1; \
-	fi
-	@grep "^FAIL clock_skew:" $(BUILD)/logs/clock_selftest.log || { echo "check_clock did not fail clock_skew"; exit 1; }
-	@if CLOCK_DB=$(BUILD)/missing.odb $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/logs/clock_selftest.log 2>&1; then \
-	    echo "check_clock passed a missing database"; exit 1; \
-	fi
-	@grep "^FAIL inputs:" $(BUILD)/logs/clock_selftest.log || { echo "check_clock did not fail inputs"; exit 1; }
-	@if BUILD=$(BUILD)/missing scripts/clock_stages > $(BUILD)/logs/clock_stages_selftest.log 2>&1; then \
-	    echo "clock_stages passed a build without databases"; exit 1; \
-	fi
-	@grep "^FAIL inputs:" $(BUILD)/logs/clock_stages_selftest.log || { echo "clock_stages did not fail inputs"; exit 1; }
+	$(call expect_fail,SKEW_LIMIT=1 $(OPENROAD) scripts/check_clock.tcl,$(BUILD)/logs/clock_selftest.log,check_clock on a 1 ps skew target,clock_skew)
+	$(call expect_fail,CLOCK_DB=$(BUILD)/missing.odb $(OPENROAD) scripts/check_clock.tcl,$(BUILD)/logs/clock_selftest.log,check_clock on a missing database,inputs)
+	$(call expect_fail,BUILD=$(BUILD)/missing scripts/clock_stages,$(BUILD)/logs/clock_stages_selftest.log,clock_stages on a build without databases,inputs)
 
 # the same figures at every stage from the clock tree to the final database
 clock-stages: $(BUILD)/final.odb
@@ -71,11 +69,5 @@ check-port-slew: $(BUILD)/final.odb
 
 # a 100 ps limit and a missing database
 check-port-slew-selftest: $(BUILD)/final.odb
-	@if PORT_SLEW_LIMIT=100 $(OPENROAD) scripts/port_slew.tcl > $(BUILD)/logs/port_slew_selftest.log 2>&1; then \
-	    echo "port_slew passed a 100 ps limit, which it must fail"; exit 1; \
-	fi
-	@grep "^FAIL port_slew:" $(BUILD)/logs/port_slew_selftest.log || { echo "port_slew did not fail port_slew"; exit 1; }
-	@if PORT_SLEW_DB=$(BUILD)/missing.odb $(OPENROAD) scripts/port_slew.tcl > $(BUILD)/logs/port_slew_selftest.log 2>&1; then \
-	    echo "port_slew passed a missing database"; exit 1; \
-	fi
-	@grep "^FAIL inputs:" $(BUILD)/logs/port_slew_selftest.log || { echo "port_slew did not fail inputs"; exit 1; }
+	$(call expect_fail,PORT_SLEW_LIMIT=100 $(OPENROAD) scripts/port_slew.tcl,$(BUILD)/logs/port_slew_selftest.log,port_slew on a 100 ps limit,port_slew)
+	$(call expect_fail,PORT_SLEW_DB=$(BUILD)/missing.odb $(OPENROAD) scripts/port_slew.tcl,$(BUILD)/logs/port_slew_selftest.log,port_slew on a missing database,inputs)
