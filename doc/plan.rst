@@ -696,12 +696,14 @@ what the stages after each repair lose:
        which follow the last threshold swaps and route their nets again. In
        release 1.0 the slew splits moved setup at SS by +0.2 ps; on the
        release 1.1 attempt's routing the hold ECO moved it by -0.1 ps (trial
-       t12a, runs/release.rst). The hold ECO's buffers keep this margin.
+       t12a, runs/hold-eco.rst), and by as much in the release 1.1 run.
+       The hold ECO's buffers keep this margin.
    * - ``eco_hold_margin``
      - 10 ps
      - 5 ps at sign-off, and 5 ps for the detailed route of the hold ECO's
        changed nets, the last routing. On the release 1.1 attempt's routing
-       that route cost 0.6 ps at FF (trial t12a). The routing ECO before it
+       that route cost 0.6 ps at FF (trial t12a, and the release 1.1
+       run). The routing ECO before it
        repairs to the same margin but routes the nets of neighbouring cells
        again too, which cost 13.9 ps at FF in the release 1.1 attempt and
        3.8 ps in a trial on the release 1.0 routing; the slew splits cost

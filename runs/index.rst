@@ -8,9 +8,9 @@ after synthesis and include the 24 macros. Hold is judged only
 after the clock tree, and overflow and DRC only after routing, so those
 columns stay empty until then. Area is the placed standard-cell and macro
 area. The routed layout picture of the signed-off release is ``runs/final.png``
-(the release 1.0 run), and ``runs/congestion.png`` is the global-route guide
-density of the same run. The newest run, the release 1.1 attempt, has its
-pictures in ``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png``.
+(the release 1.1 run), and ``runs/congestion.png`` is the global-route guide
+density of the same run. The release 1.1 attempt has its pictures in
+``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png``.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +532,14 @@ pictures in ``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png
      - 76,092
      -
      - `hold-eco.rst <hold-eco.rst>`_
+   * - release 1.1
+     - 44502c2
+     - ``make signoff THREADS=8`` in one command from an empty build folder in a clone next to the working checkout (SIGNOFF PASS, 29 passed, lock judged), then ``signoff run --release`` and the port slew check on the same build
+     - +13.0 (SS, signoff)
+     - 0
+     - +12.3 (SS), +11.3 (TT), +9.4 (FF), signoff
+     - 0
+     - routing, drc and lvs pass; worst slew 286.8 ps at SS
+     - 76,092
+     -
+     - `release.rst <release.rst>`_

@@ -1,3 +1,208 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 44502c2, tagged ``release-1.1``. ``make signoff
+THREADS=8`` ran in one command in a clean clone of main at that commit,
+placed next to the working checkout so that ``lock`` compared the locked
+limits, with an empty build folder, from 16:24 to 20:00 on 23 December (215.6
+minutes). It built every stage, the ECO and the new hold ECO included, the
+views and the pictures, ran the whole ``signoff run --record`` and the own
+checks. Beside it ran a CI rehearsal during the global route, the sign-off
+clock check of a trial (runs/hold-eco.rst) and, after it, ``signoff run
+--release`` and the port slew check on the same build folder.
+
+Since the release 1.1 attempt (4281164) the flow changed in one place: the
+hold ECO stage after the slew splits (runs/hold-eco.rst). The commits after
+44502c2 add the run's records, the views that it built, the port slew check
+and these documents, and change no flow input.
+
+Stages
+------
+
+Every stage up to the slew splits gave the same database as the attempt's
+build (below), so its figures are the attempt's (the section "Release 1.1
+attempt" below). The hold ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - result
+   * - hold ECO
+     - from setup +13.08 ps at SS and hold +5.05 ps at SS, -3.62 ps at FF;
+       127 delay cells added, 254 nets routed again and no neighbour cleared;
+       the first attempt of the detailed route ended with 0 markers (4.4
+       minutes for the repair and 12.6 for the route on 14 threads); routed,
+       setup +12.98 ps at SS, hold +12.33 ps at SS and +9.38 ps at FF
+   * - final, GDS, views, pictures
+     - built
+
+``runs/final.png`` is the routed layout of this run and
+``runs/congestion.png`` its global-route guide density.
+
+Comparable builds
+-----------------
+
+Stage checksums (``reports/STAGE.odb.md5``, ``synth.v.md5`` for synthesis)
+of the release build, of the release 1.1 attempt's build of 4281164 and of
+trial t12a, which ran the hold ECO and final stages of 44502c2 on a copy of
+the attempt's slew-split database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release build
+     - attempt's build
+     - trial t12a
+   * - synth
+     - 6ee7168e...
+     - same
+     -
+   * - floorplan
+     - e81bda26...
+     - same
+     -
+   * - pdn
+     - 07ef5c21...
+     - same
+     -
+   * - gpl
+     - 546fe657...
+     - same
+     -
+   * - place
+     - 805292e1...
+     - same
+     -
+   * - cts
+     - e640af36...
+     - same
+     -
+   * - grt
+     - 7d49c694...
+     - same
+     -
+   * - route
+     - aa3fb6fa...
+     - same
+     -
+   * - eco
+     - 4d3070c7...
+     - same
+     -
+   * - eco_route
+     - 105bb267...
+     - same
+     -
+   * - eco_swap
+     - 6dce3f63...
+     - same
+     -
+   * - eco_slew
+     - 4f3585b4...
+     - same
+     - (its source)
+   * - eco_hold
+     - 8e3bfd66...
+     - no such stage
+     - same (md5sum of the database)
+   * - final
+     - b360e810...
+     - 7f7c14e2... (from eco_slew)
+     - same (md5sum of the database)
+
+Two builds of the same flow now give the same database at every stage: the
+detailed route (27.2 minutes on 14 threads) and each ECO route, with its
+DRT-1231 retry, repeat exactly. The stamps of the ECO stages differ between
+the two builds, since flow/eco_route.tcl gained the hold ECO's mode, but the
+routing ECO's path through it is unchanged and its database is equal. The
+trial routed the hold ECO on 8 threads and the release build on 14, with
+equal results. ``scripts/compare_builds`` was not used here: it needs every
+stage in both builds, and the attempt's build has no ``eco_hold``; the
+checksums above were compared from the reports.
+
+Clock spread
+------------
+
+``make clock-stages`` in the same run (``reports/clock_stages.txt``):
+
+.. code-block:: text
+
+   stage      parasitics            earliest        1%      mean       99%    latest    spread
+   cts        placement estimate       289.2     294.6     318.3     343.7     359.5      70.3
+   grt        placement estimate       289.2     294.6     318.3     343.7     359.5      70.3
+   route      extracted                314.3     319.8     357.4     392.6     401.0      86.7
+   eco        extracted                314.3     319.8     357.4     392.6     401.0      86.7
+   eco_route  extracted                312.3     318.0     354.1     388.3     395.5      83.2
+   eco_swap   extracted                312.3     318.0     354.1     388.3     395.5      83.2
+   eco_slew   extracted                312.4     318.0     354.0     388.4     395.6      83.2
+   eco_hold   extracted                312.4     318.0     354.0     388.4     395.6      83.2
+   final      extracted                312.4     318.0     354.0     388.4     395.6      83.2
+
+The hold ECO leaves the clock alone. ``make check-clock-final`` fails at 83.2
+ps against the 60 ps target, so ``make signoff`` ended with status 2, from
+that check alone. The miss, its attempts and what limits it are in
+runs/clock-skew.rst and in the project's own row of ``signoff/pending``.
+
+Sign-off
+--------
+
+The whole sign-off run (excerpt in ``runs/release-1.1_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS kenai_wcu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``lock`` compared the locked limits and passed. ``record`` wrote 30 figures
+into ``runs/signoff.csv``. Timing, both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack
+     - hold slack
+   * - SS
+     - +13.0 ps
+     - +12.3 ps
+   * - TT
+     - +157.2 ps
+     - +11.3 ps
+   * - FF
+     - +232.1 ps
+     - +9.4 ps
+
+These meet the 10 ps of setup at SS and 5 ps of hold at every corner that
+doc/plan.rst (Sign-off margins) asks. The flow's own figures after the hold
+ECO's route equalled sign-off's to 0.01 ps at SS and FF. Worst slew 286.8 ps
+at SS, 270.2 at TT, 276.3 at FF (limit 320); port skew of ``clk`` 38.9 ps at
+SS (limit 58.8); IR drop 1.59% on VDD and 1.76% on VSS; power 131.7 mW at
+TT on the workload test. The own checks: floorplan, scan (nine chains
+shift on the final netlist), xprop and threshold mix (0.85% SLVT of 92,097
+cells) pass; ``check-clock-final`` fails as above.
+
+``signoff run --release -j 8 --out build/signoff/release`` on the same build
+folder, 20:03 to 20:34, whose release bars allow nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS kenai_wcu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its ``record`` check compared the 32 recorded figures with
+``runs/signoff.csv`` and passed, and ``rebuilt`` held the copied views equal
+to the built ones. At 44502c2 ``signoff/pending`` was empty; the project's own row for the
+clock skew target came after it. With that row, a ``--release`` run on the
+release 1.1 attempt's build failed only on its hold slack and on views of
+another build (``rebuilt``), and said nothing of the row.
+
+The port slew check (``make check-port-slew``, scripts/port_slew.tcl, added
+after 44502c2 and run from the working checkout on this build folder): worst
+output port slew 131.7 ps at ``pa_rsp_status[1]``, no output port over 288
+ps. On the release 1.0 database the same script reads 387.7 ps at
+``scan_out[2]`` and fails on 7 ports.
+
 Release 1.1 attempt
 ===================
 
@@ -60,6 +265,12 @@ the 10 ps hold margin and the output drivers at the pins gave it more cells to
 add, and a clock net routed again among them would explain the change. That
 was not traced. Keeping the clock nets out of the ECO's route, and a hold
 repair after the slew splits, are the next steps.
+
+Traced after the run (runs/hold-eco.rst): the clock is not the cause. The
+path's two buffer nets kept their pins, lost their wires as neighbours of
+changed cells and came out shorter, so the data arrived 15.2 ps earlier
+while its capture clock moved 1.2 ps. Release 1.1 adds the hold repair after
+the slew splits.
 
 ``runs/attempt-1.1_final.png`` is the routed layout of this run and
 ``runs/attempt-1.1_congestion.png`` its global-route guide density.
@@ -165,7 +376,7 @@ routing ECO took 3.5 ps off again.
 Sign-off
 --------
 
-The whole sign-off run (excerpt in ``runs/release11_signoff.txt``):
+The whole sign-off run (excerpt in ``runs/attempt-1.1_signoff.txt``):
 
 .. code-block:: text
 

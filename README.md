@@ -10,82 +10,101 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of release 1.0 (macros dark, standard
+The picture is the final database of release 1.1 (macros dark, standard
 cells light, pins red).
 
-## Release 1.1 attempt
+## Release 1.1
 
-The release 1.1 flow is commit 4281164. Since release 1.0 it reads the SDC
-after the extracted parasitics in every ECO stage, as sign-off does, which
-had made the ECO read setup 14 ps better than sign-off (runs/margin.rst);
-derives the ECO margins in doc/plan.rst (Timing budgets) and sets them to 12
-ps of setup and 10 ps of hold; places every output driver at its pin; hangs
-the clock leaves that crossed the macro row on a nearby tap; drops the
-mirroring pass at the clock tree stage, whose result followed the heap layout
-(runs/builds.rst); writes each stage's database checksum to the build's
-reports; and adds `make clock-stages` and `scripts/compare_builds`.
+Release 1.1 is commit 44502c2, tagged `release-1.1`. `make signoff
+THREADS=8` built it in one command in a clean clone placed next to the
+working checkout, so that `lock` compared the locked limits, with an empty
+build folder: every stage, the ECO included, the views, the pictures, the
+whole `signoff run --record` and the own checks, in 215.6 minutes
+(runs/release.rst). The commits after 44502c2 add the run's records, the
+views that it built, the port slew check and these documents, and change no
+flow input.
 
-`make signoff THREADS=8` on 4281164, in a clean clone next to the working
-checkout with an empty build folder, ended **SIGNOFF FAIL** with 28 checks
-passed and `lock` judged: one hold endpoint at FF misses by 3.6 ps
-(`u_bank7/data_addr[5]` to the mask macro's `raddr_in[3]`). Setup at SS was
-+13.1 ps, and the flow's own figures equalled sign-off's to 0.01 ps. The
-routing ECO's detailed route lost 13.9 ps of hold at FF, and no later stage
-repairs hold (runs/release.rst). The clock spread fell from 109.5 to 83.2 ps,
-and no cell pin comes within 10% of the slew limit (worst 286.8 ps at SS).
-So there is no release 1.1 and no `release-1.1` tag; release 1.0 below stays
-the signed-off release.
+The whole sign-off run ends **SIGNOFF PASS**, with 29 checks passed, `lock`
+judged, and none open: the block is signed off by the project's sign-off
+command. `signoff run --release` on the same build folder, whose release bars allow
+nothing open, passes too (30 checks, record 32 of 32).
+Setup slack is +13.0 ps at SS and hold slack at least +9.4 ps at every
+corner, above the 10 ps and 5 ps that doc/plan.rst (Sign-off margins) asks.
+The own checks pass except the clock skew target, which the plan sets
+(doc/plan.rst, Clocks) and the specification's limits do not hold: the
+register clock pins of `clk` spread 83.2 ps at SS against 60 ps, so `make
+signoff` ends with status 2, from `check-clock-final` alone. That miss
+stands in `signoff/pending` as the project's own row and under Status.
+
+Changed since release 1.0 (3f77cfa):
+
+- Every ECO stage reads the SDC after the extracted parasitics, as sign-off
+  does. Read before them, it chose another reference register for the port
+  budgets and read setup 14 ps better than sign-off (runs/margin.rst). The
+  flow's last figures now equal sign-off's to 0.01 ps.
+- The ECO margins are derived in doc/plan.rst (Sign-off margins): 12 ps of
+  setup and 10 ps of hold.
+- A hold ECO after the slew splits repairs hold at SS and FF on the
+  extracted wires and routes only the nets that it changes. The routing ECO
+  before it clears the wires of neighbouring cells, and in the release 1.1
+  attempt (4281164) two nets routed so came out shorter and took one hold
+  path to -3.6 ps at FF (runs/hold-eco.rst).
+- Each output driver stands at its pin (775 moved, 15 pin buffers), so no
+  cell pin comes within 10% of the slew limit (worst 286.8 ps at SS, against
+  313.7 in release 1.0), and the output ports' own slew is 131.7 ps at most
+  (`make check-port-slew`; 387.7 ps in release 1.0).
+- Clock leaves that crossed the macro row hang on a nearby tap, and the
+  mirroring pass at the clock tree stage, whose result followed the
+  process's heap layout, is gone (runs/builds.rst). The clock spread fell
+  from 109.5 to 83.2 ps (runs/clock-skew.rst).
+- Each stage writes its database checksum to the build's reports; two
+  builds gave equal databases at every stage from synthesis to the slew
+  splits, and a trial and the release build equal ones for the hold ECO and
+  the final stage (runs/release.rst). `make clock-stages` tables the clock
+  spread at every stage, and `scripts/compare_builds` compares two builds.
+- The clock source trace and the ECO session set-up are written once
+  (flow/clock_source.tcl, flow/eco_session.tcl).
 
 ## Release 1.0
 
-Release 1.0 is commit 3f77cfa, tagged `release-1.0`. `make signoff
-THREADS=8` built it in one
-command in a clean clone with an empty build folder: every stage, the ECO
-included, the views, the pictures, the whole `signoff run --record` and the
-own checks (runs/release.rst). The commits after 3f77cfa add the run's
-records, the views that it built and these documents, and change no flow
-input.
-
-The whole sign-off run ends **SIGNOFF PASS**, with 28 checks passed and
-none open, so the block is signed off by the project's sign-off command.
-`signoff run --release` on the same build folder, whose release bars
-allow nothing open, passes too (29 checks, record 32 of 32).
-The own checks pass except the clock skew target, which the plan sets
-(doc/plan.rst, Clocks) and the specification's limits do not hold: the
-register clock pins of `clk`
-spread 109.5 ps at SS against 60 ps, so `make signoff` ends with status 2.
-That miss is listed under Status with its cause.
+Release 1.0 is commit 3f77cfa, tagged `release-1.0`, and stays buildable
+from its tag. `make signoff THREADS=8` built it in one command in a clean
+clone with an empty build folder; its whole sign-off run ended **SIGNOFF
+PASS** with 28 checks passed (`lock` not applicable, no locked limits beside
+that clone), and `signoff run --release` passed (runs/release.rst). Its
+setup slack was +1.7 ps at SS and hold +3.8 ps at FF, and its clock spread
+109.5 ps. Release 1.1 replaces it.
 
 ## Targets and results
 
-Figures come from the release 1.0 run (runs/release.rst): `make signoff
-THREADS=8` in one command from an empty build folder at 3f77cfa, with the
+Figures come from the release 1.1 run (runs/release.rst): `make signoff
+THREADS=8` in one command from an empty build folder at 44502c2, with the
 whole `signoff run --record` (`runs/signoff.csv`, excerpt in
-`runs/release_signoff.txt`). Timing and power rest on the SRAM macros'
+`runs/release-1.1_signoff.txt`). Timing and power rest on the SRAM macros'
 typical-only views, so they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +1.7 ps at SS, +170.7 ps at TT, +238.0 ps at FF | `signoff` slack |
-| hold | met at every corner | +7.5 ps at SS, +5.8 ps at TT, +3.8 ps at FF | `signoff` slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +13.0 ps at SS, +157.2 ps at TT, +232.1 ps at FF | `signoff` slack |
+| hold | met at every corner | +12.3 ps at SS, +11.3 ps at TT, +9.4 ps at FF | `signoff` slack |
 | throughput, 4-beat full-mask lines | at least 2.0 beats per cycle | 2.000 | bench, `+test=workload` |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7, RTL and final netlist | bench, gatesim, runs/latency.rst |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, gatesim |
 | coverage | 90% of lines and branches | 100% of 1,147 lines and 100% of 486 branches | `signoff` coverage |
 | mutants | | 30 of 30 caught, 20 of 20 in control logic (1 and 3 set aside by the tool's rule) | `signoff` mutants |
-| cells | about 50,000 (ceiling 100,000) | 76,092 after synthesis, 24 macros included; 91,360 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
-| starting utilization | 52% | 51.9% in the frozen outline, 60.0% at the end | `make check-floorplan-final` |
+| cells | about 50,000 (ceiling 100,000) | 76,092 after synthesis, 24 macros included; 92,097 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
+| starting utilization | 52% | 51.9% in the frozen outline, 60.2% placed at the end | `make check-floorplan-final` |
 | die area | 47,788 um2 at most | 47,787 um2 (308.88 x 154.71 um) | `signoff` goals |
-| SLVT share | at most 32% of cells | 0.74% | `make check-vt-final` |
+| SLVT share | at most 32% of cells | 0.85% | `make check-vt-final` |
 | routing | no overflow, no DRC | no global-route overflow, no router marker, deck and router checks clean | `signoff` routing and drc |
 | LVS | clean | passes | `signoff` lvs |
 | static IR drop | at most 3% per rail | 1.59% VDD, 1.76% VSS | `signoff` ir |
-| power | | 131.6 mW at TT on the workload test | `signoff` power |
-| slew | 320 ps at most | no pin over; worst 313.7 ps at SS, 277.6 at TT, 286.2 at FF | `signoff` electrical |
+| power | | 131.7 mW at TT on the workload test | `signoff` power |
+| slew | 320 ps at most | no pin over; worst 286.8 ps at SS, 270.2 at TT, 276.3 at FF; output ports 131.7 ps at most | `signoff` electrical, `make check-port-slew` |
 | port buffers | a buffer at each port that switches | every port | `signoff` electrical |
-| clock skew | 60 ps target at SS (own) | register clock pins spread 109.5 ps at SS (insertion 302.6 to 412.1 ps); port registers within 40.3 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
+| clock skew | 60 ps target at SS (own) | register clock pins spread 83.2 ps at SS (insertion 312.4 to 395.6 ps); port registers within 38.9 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
 | scan | nine chains shift | all nine chains shift on the final netlist | `make check-scan-final` |
-| signoff | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none open; `--release` passes, 29 checks | `signoff run --record`, `signoff run --release` |
+| signoff | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, `lock` judged, none open; `--release` passes, 30 checks | `signoff run --record`, `signoff run --release` |
 
 ## Hand-off views
 
@@ -138,11 +157,12 @@ three fit the machine side by side.
 | `make check-floorplan`, `check-floorplan-final` | holds the global-placement or final database and the flow settings to the floorplan and scan rules |
 | `make check-clock-final` | insertion delay and spread of `clk` at the slow corner against the 60 ps skew target |
 | `make clock-stages` | the same figures at every stage from the clock tree to the final database, in `reports/clock_stages.txt` |
+| `make check-port-slew` | slew at every output port on the hold ECO's extraction against 90% of 320 ps; not part of `make signoff` |
 | `scripts/compare_builds FIRST SECOND` | input stamps and database checksums of two build folders stage by stage, and the first differing objects |
 | `make check-scan`, `check-scan-final` | shifts a pattern through every scan chain of the placed or final netlist in Icarus |
 | `make check-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make check-vt`, `check-vt-final` | SLVT share of the placed or final cells against 32% |
-| `make check-floorplan-selftest`, `check-scan-selftest`, `check-xprop-selftest`, `check-vt-selftest`, `check-clock-selftest`, `check-views-selftest`, `port-timing-selftest` | each own check on a bad input, which it must fail |
+| `make check-floorplan-selftest`, `check-scan-selftest`, `check-xprop-selftest`, `check-vt-selftest`, `check-clock-selftest`, `check-port-slew-selftest`, `check-views-selftest`, `port-timing-selftest` | each own check on a bad input, which it must fail |
 | `make power-sources` | prints the bump feed points of `signoff/kenai_wcu.toml` from the power grid |
 | `make model`, `model-mutants` | the two Murphi models with rumur, and each checked rule switched off (outside CI) |
 | `make coverage` | `signoff run --only coverage` |
@@ -188,8 +208,8 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 
 ## Status
 
-Release 1.0 (3f77cfa) is signed off: its whole sign-off run ends SIGNOFF
-PASS. RTL freeze was declared at the RTL of commit 9842c2b. Three RTL
+Release 1.1 (44502c2) is signed off: its whole sign-off run ends SIGNOFF
+PASS, as release 1.0's (3f77cfa) did. RTL freeze was declared at the RTL of commit 9842c2b. Three RTL
 changes since then each come from the rtl check of `signoff`
 (runs/closure.rst, RTL pairing), and the bench and mutants were run again
 on them. The outline is the one fixed at freeze: 308.88 x 154.71 um.
@@ -204,23 +224,16 @@ limit, routing only the split nets again, and last repairs hold at both
 corners on the extracted wires, routing only the nets that it changed
 (runs/eco.rst, runs/slew-split.rst, runs/hold-eco.rst). When an ECO's
 detailed route stops on a pin without access (DRT-1231), the make rule
-starts it again with that cell's surroundings cleared; in the release 1.0 run the routing ECO's second
-attempt routed to 0 markers and the slew splits routed in one.
+starts it again with that cell's surroundings cleared; in the release 1.1
+run the routing ECO's second attempt routed to 0 markers, and the slew
+splits and the hold ECO routed in one.
 
 `signoff/pending` holds one row, the project's own clock skew target.
 Open, and weaknesses, with their causes:
 
-- Release 1.1 is not made: its run (4281164) misses hold at FF by 3.6 ps
-  on one endpoint, after the routing ECO's detailed route took hold at FF
-  from +10.0 to -3.9 ps. That ECO routed 2,144 changed nets and 19,803
-  neighbouring ones again, three times release 1.0's, and the failing
-  path's clock reaches its macro 30 ps later than on the same branch in a
-  trial. Whether a clock net was routed again there was not traced. The
-  slew splits can lose hold the same way: 5.7 ps at FF in a trial on the
-  release 1.0 routing (runs/margin.rst). No stage repairs hold after them.
-- Clock skew (own target): 109.5 ps at SS in release 1.0 and 83.2 ps in the
-  release 1.1 run, against 60 ps (`make check-clock-final` fails). The
-  spread grows 36 ps at the detailed route, where the trunk nets of the
+- Clock skew (own target): 109.5 ps at SS in release 1.0 and 83.2 ps in
+  release 1.1, against 60 ps (`make check-clock-final` fails). The spread
+  grows 16.4 ps at the detailed route (36.1 in release 1.0), where the trunk nets of the
   register tree's two halves gained unequal delay and the leaves that
   crossed the macro row gained the most. Eight attempts at the clock tree
   stage and one after routing are recorded in runs/clock-skew.rst; the best
@@ -230,19 +243,22 @@ Open, and weaknesses, with their causes:
   the key `flow:check-clock-final`. `signoff` reads a key that is not one of
   its own configurations as the project's and judges nothing under it; a
   row under its `clocks` check would fail, since that check passes (port
-  skew 41.1 ps).
-- The output port nets are no longer near the slew limit in the cell pins
-  that `signoff` checks. The slew at the port itself, past the driver's
-  wire, is not checked by `signoff` and was not measured in the release 1.1
-  run; in release 1.0 it reached 387.7 ps at `scan_out[2]`.
-- Builds of one commit repeat up to the global route (three clock tree runs
-  and two global routes equal, runs/release.rst). The detailed route and the
-  ECO stages of two builds were not compared.
+  skew 38.9 ps).
+- The port slew check reads the flow's own extraction of the hold ECO's
+  wires, not sign-off's SPEF, whose names the script could not match; the
+  flow's extraction gave the same timing as sign-off's in this run. It is
+  not part of `make signoff`, which the release ran at 44502c2, before the
+  check existed; it was run by hand on the release build.
+- Two builds repeat every stage from synthesis to the slew splits, the
+  detailed route and the ECO routes included (runs/release.rst). The hold
+  ECO and the final stage were compared between a trial and the release
+  build only.
 - The cell count is 76,092 against about 50,000, mostly in the two ports
   (runs/entries.rst).
 - The mutant `state == REQUEST` stuck at 1 in the flush unit's line
   capture is set aside by the tool's rule in the release 1.0 run, without a
-  proof. A bank raises `drain_ack` for one cycle only, the cycle after its
+  proof; the release 1.1 run set aside as many (1, and 3 in control logic),
+  and which ones was not read. A bank raises `drain_ack` for one cycle only, the cycle after its
   drain lookup, which it starts only while the flush unit holds
   `drain_req`; the unit raises `drain_req` as it enters REQUEST and leaves
   REQUEST at the edge where it sees the acknowledge. So the acknowledge is
