@@ -13,8 +13,9 @@ clock check of a trial (runs/hold-eco.rst) and, after it, ``signoff run
 
 Since the release 1.1 attempt (4281164) the flow changed in one place: the
 hold ECO stage after the slew splits (runs/hold-eco.rst). The commits after
-44502c2 add the run's records, the views that it built, the port slew check
-and these documents, and change no flow input.
+44502c2 add the run's records, the views that it built, the port slew check,
+the project's own row in ``signoff/pending`` and these documents, and change
+no flow input.
 
 Stages
 ------

@@ -21,13 +21,14 @@ working checkout, so that `lock` compared the locked limits, with an empty
 build folder: every stage, the ECO included, the views, the pictures, the
 whole `signoff run --record` and the own checks, in 215.6 minutes
 (runs/release.rst). The commits after 44502c2 add the run's records, the
-views that it built, the port slew check and these documents, and change no
-flow input.
+views that it built, the port slew check, the project's own row in
+`signoff/pending` and these documents, write the own checks' self-test
+steps once, and change no flow input.
 
 The whole sign-off run ends **SIGNOFF PASS**, with 29 checks passed, `lock`
 judged, and none open: the block is signed off by the project's sign-off
-command. `signoff run --release` on the same build folder, whose release bars allow
-nothing open, passes too (30 checks, record 32 of 32).
+command. `signoff run --release` on the same build folder, whose release
+bars allow nothing open, passes too (30 checks, record 32 of 32).
 Setup slack is +13.0 ps at SS and hold slack at least +9.4 ps at every
 corner, above the 10 ps and 5 ps that doc/plan.rst (Sign-off margins) asks.
 The own checks pass except the clock skew target, which the plan sets
@@ -269,7 +270,7 @@ Open, and weaknesses, with their causes:
   interface). Urgent drains are not affected.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
-- CI took 13.8 minutes in a rehearsal on a clean clone of 4281164 with an
-  empty HOME, beside the release 1.1 run's detailed route and a second
-  build.
+- CI took 17.3 minutes in a rehearsal on a clean clone of f49c759 with an
+  empty HOME, alone on the machine, and 14.1 minutes on d76521a beside the
+  release 1.1 run's global route.
 
