@@ -543,3 +543,14 @@ density of the same run. The release 1.1 attempt has its pictures in
      - 76,092
      -
      - `release.rst <release.rst>`_
+   * - pending row of the project's own
+     - 2b56ba8 with a ``flow:check-clock-final`` row added in a scratch clone
+     - ``signoff run --release`` on the release 1.1 attempt's build (SIGNOFF FAIL on its hold slack and on ``rebuilt``, the views being another build's; nothing said of the row)
+     - +13.1 (SS, signoff)
+     - 0
+     - -3.6 (FF), signoff
+     -
+     -
+     - 76,092
+     -
+     - `release.rst <release.rst>`_
