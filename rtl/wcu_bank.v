@@ -177,6 +177,12 @@ module wcu_bank #(
     reg          data_error;
     reg          done_pending;
 
+    // drain guard
+    // a drain step that has waited seven cycles goes ahead of host lookups, reads and beats, so a drain in flight
+    // ends in bounded time and an urgent drain of another bank never waits on this bank's host traffic
+    reg  [2:0]   drain_wait;
+    wire         drain_due = &drain_wait;
+
     // lookup requests
     wire clean_want = clean_req & ~clean_ack & ~init_busy & ~(lookup_valid & (lookup_kind == KIND_CLEAN));
     wire drain_want = drain_req & ~drain_ack & ~init_busy & ~(lookup_valid & (lookup_kind == KIND_DRAIN));
@@ -184,7 +190,7 @@ module wcu_bank #(
     wire retry_want = wait_valid & wait_way_free & ~(lookup_valid & (lookup_kind == KIND_HEADER));
     wire internal_want = clean_want | drain_want | retry_want;
     wire urgent_want = wait_valid & internal_want;
-    wire normal_want = ~wait_valid & internal_want & ~host_pending;
+    wire normal_want = ~wait_valid & internal_want & (~host_pending | drain_due);
     wire start = claim & internal_want & ~stn_valid & ~lookup_valid;
     wire claim_next = (urgent_want | normal_want) & ~start;
 
@@ -334,7 +340,7 @@ module wcu_bank #(
     wire station_read = stn_valid & ~stn_write;
     wire slot_free = ~rmw_pending & ~reserved[2];
     wire next_free = ~reserved[3] & ~station_read;
-    wire take = commit_taking & head_valid & slot_free & (~head_partial | next_free);
+    wire take = commit_taking & head_valid & slot_free & (~head_partial | next_free) & ~(drain_due & drain_active);
     wire drain_read = drain_active & slot_free & ~take;
 
     assign take_a = take & ~commit_port;
@@ -349,7 +355,17 @@ module wcu_bank #(
     wire [6:3] booking = {4{station_read}} & {stn_beats == 2'd3, stn_beats[1], stn_beats != 2'd0, 1'b1};
     wire       busy5 = reserved[5] | booking[5];
     wire       busy6 = booking[6];
-    wire       read_block = init_busy | starve | (wait_valid & drain_active);
+    wire       read_block = init_busy | starve | ((wait_valid | drain_due) & drain_active);
+
+    wire drain_step = drain_want | clean_want | drain_active;
+
+    always @(posedge clk) begin
+        if (!rst_n || !drain_step) begin
+            drain_wait <= 3'd0;
+        end else if (!drain_due) begin
+            drain_wait <= drain_wait + 3'd1;
+        end
+    end
 
     // init sweep
     always @(posedge clk) begin

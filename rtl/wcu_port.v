@@ -298,7 +298,8 @@ module wcu_port #(
     wire       store_last = (store_index == store_beats);
     wire       answer_push_write = store_write & store_last;
 
-    wire error_pop = head_reserved & ~answer_push_write & answer_room;
+    // a reserved op answers only after the write ahead of it has filled its entry and answered
+    wire error_pop = head_reserved & ~fill_active & answer_room;
 
     // A read on the command bus is always the head, so it cannot allocate or
     // pop as an error. cmd_grant then only selects between the two outcomes.

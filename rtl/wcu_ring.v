@@ -43,13 +43,24 @@ module wcu_ring (
     reg  [11:0] mirror_hold_status;
     reg  [11:0] mirror_hold_config;
     reg         mirror_ack;
+    reg         core_idle;
 
     // both sides of each handshake reset from either domain
+    // a core reset can end before the next ring_clk edge, so the core side stays in reset until the ring side
+    // has seen it and the ring side's copy has come back through two flops on clk
     wire ring_side_n;
     wire core_side_n;
+    wire core_reset_returned_n;
+
+    wcu_sync u_core_reset_return (
+        .clk   (clk),
+        .rst_n (rst_core_n),
+        .d     (rst_core_on_ring_n),
+        .q     (core_reset_returned_n)
+    );
 
     assign ring_side_n = rst_ring_n & rst_core_on_ring_n;
-    assign core_side_n = rst_core_n & rst_ring_on_core_n;
+    assign core_side_n = rst_core_n & rst_ring_on_core_n & core_reset_returned_n;
 
     // ring side: message decode
     wire in_node;
@@ -78,6 +89,7 @@ module wcu_ring (
     reg  [11:0] mirror_config;
     wire        write_ack_synced;
     wire        write_pending;
+    wire        core_idle_synced;
     wire        core_ready;
     wire        core_write;
     wire        write_accept;
@@ -91,8 +103,17 @@ module wcu_ring (
         .q     (write_ack_synced)
     );
 
+    // the core's busy state has its own synchronizer, which a ring reset leaves alone: a status copy still in
+    // flight when the ring is reset would otherwise leave the node with a stale busy bit
+    wcu_sync u_core_idle_sync (
+        .clk   (ring_clk),
+        .rst_n (rst_core_on_ring_n),
+        .d     (core_idle),
+        .q     (core_idle_synced)
+    );
+
     assign write_pending = write_request ^ write_ack_synced;
-    assign core_ready = rst_core_on_ring_n & ~mirror_status[0];
+    assign core_ready = rst_core_on_ring_n & core_idle_synced;
     assign core_write = write_message & (hit_config | (hit_clear & ring_in_data[0]) | (hit_inject & ring_in_data[0]));
     assign write_accept = core_write & core_ready & ~write_pending;
     assign write_drop = core_write & ~write_accept;
@@ -225,6 +246,15 @@ module wcu_ring (
             ring_out_write <= ring_in_write;
             ring_out_addr <= ring_in_addr;
             ring_out_data <= read_message ? read_value : ring_in_data;
+        end
+    end
+
+    // core side: idle flag for the ring side
+    always @(posedge clk) begin
+        if (!rst_core_n) begin
+            core_idle <= 1'b0;
+        end else begin
+            core_idle <= ~init_busy;
         end
     end
 
