@@ -70,6 +70,11 @@ output_ns = [0.0, 4.0]
 figure = "bench_beats_per_cycle"
 min = 2.0
 
+# one beat per cycle on each port for full-mask lines of every length, one-beat writes the slowest
+[[goal]]
+figure = "bench_one_beat_writes_per_cycle"
+min = 2.0
+
 [[goal]]
 figure = "bench_max_read_forward"
 max = 7
