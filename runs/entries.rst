@@ -90,3 +90,45 @@ clock gate each, and the forwarding merge, output booking and answer queue add
 about 1,500 cells a port beyond the entries. Synthesis maps for delay
 (``abc -D 1176``), which also raises the count. The locked ceiling is 100,000
 cells.
+
+Write rate by line length
+-------------------------
+
+The statement of work (Function) asks one beat per cycle on each port for
+full-mask writes, whatever their length and whatever ``INFLIGHT_ENTRIES``
+within 2 to 6. The design misses it for lines shorter than four beats, and
+for every length below five entries. ``runs/entries/write_rates ENTRIES
+BEATS`` measures the rate: it edits a scratch copy of the committed RTL and
+testbench (the default ``INFLIGHT_ENTRIES`` and the beat count of the
+workload run's one-beat stream), runs the testbench through ``signoff run
+--only design,bench`` and reads the stream's figure
+``one_beat_writes_per_cycle``. Both ports stream full-mask writes to
+consecutive lines, port B four banks from port A, with no idle cycle. The
+figures below came from the RTL of commit 039fdb9.
+
+.. list-table:: Write rate, beats per cycle, both ports together
+   :header-rows: 1
+
+   * - ``INFLIGHT_ENTRIES``
+     - 1 beat
+     - 2 beats
+     - 3 beats
+     - 4 beats
+   * - 5 (default)
+     - 0.760
+     - 1.333
+     - 1.760
+     - 2.000
+   * - 3
+     - 0.440
+     - 0.800
+     - 1.040
+     - 1.253
+
+Reads reach 2.0 beats per cycle at every length. An entry is held from its
+request until two cycles after its last beat is written into its bank, about
+2b + 11 cycles for b beats, so N entries a port give at most N b / (2b + 11)
+beats per cycle a port. Meeting the target for one-beat writes would need an
+entry life of N cycles, which the pipeline from request to bank write does
+not allow with this entry design. The miss stands in ``signoff/pending``
+under the goal ``bench_one_beat_writes_per_cycle`` (locked at 2.0).
