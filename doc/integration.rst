@@ -155,7 +155,10 @@ cycles. Shorter pulses are not tested.
 
 Either reset can be used alone, and the two may be released in either
 order. Each side of the ring crossing takes both resets, so a reset of either
-domain returns the handshakes on both sides to their idle state.
+domain returns the handshakes on both sides to their idle state. The core side
+stays in reset until the core reset, synchronized into ``ring_clk``, has come
+back through two flops on ``clk``, so a core reset shorter than a ``ring_clk``
+period (3 ``clk`` cycles) also resets the ring side.
 
 After ``rst_n`` is released:
 
@@ -172,11 +175,11 @@ After ``ring_rst_n`` is released:
 
 1. The synchronizer output rises at the second ``ring_clk`` edge at which
    ``ring_rst_n`` is high.
-2. The ring must send the node nothing for three ring cycles after
-   ``ring_rst_n`` rises. The ring has no backpressure, so a message sent in
-   those cycles is lost.
-3. A message in the fourth ring cycle is handled, and a core register write
-   in that cycle is applied.
+2. The ring sends the node nothing in the ring cycle in which
+   ``ring_rst_n`` rises and in the three after it. The ring has no
+   backpressure, so a message sent in those cycles can be lost.
+3. A message in the next ring cycle is handled, and a core register write in
+   that cycle is applied.
 
 A core reset discards the cache contents, including dirty lines that have
 not been drained, so the back end should see ``fl_empty`` high before the

@@ -261,7 +261,9 @@ same port, and never a request of the other port.
 
 A reserved op (2 or 3) makes no cache access and has no write beats. It gets
 exactly one response beat with status ERROR, ``pX_rsp_last`` = 1, data 0 and
-its own tag.
+its own tag. It leaves the input stage only after the write ahead of it has all
+its beats, so its answer follows that write's answer, and a reserved op behind
+a write whose beats are withheld waits with it.
 
 Write data
 ~~~~~~~~~~
@@ -270,7 +272,8 @@ A write request with beats field B is followed by exactly B+1 write beats, for
 beats 0 to B of the line in order. Beats of successive write requests follow
 in request order. A beat can be handed over in the cycle of its own request
 or later, never before it. ``pX_wr_ready`` can be high while no write is
-outstanding, and the host never sends a beat without a request.
+outstanding, and the host never sends a beat without a request. A write beat
+may change or be withdrawn until it is taken.
 
 Each write takes one of the port's ``INFLIGHT_ENTRIES`` write entries. A
 write request waits at the port until a free entry exists and the port holds
@@ -283,8 +286,9 @@ queue holds four). While a write waits for its entry, the port can hold its
 beats back with ``pX_wr_ready``.
 
 A host may withhold the beats of an accepted write for any number of cycles.
-This holds up only its own port's later writes. The other port's traffic,
-including its writes to the same line, goes on.
+This holds up only its own port's later writes and reserved ops, and the
+requests behind them. The other port's traffic, including its writes to the
+same line, goes on.
 
 Bytes of a line that a write does not cover (beats above B, and bytes whose
 mask bit is 0) are left as they were.
@@ -345,11 +349,33 @@ Read latency
 
 A read that meets no conflict has its first response beat in cycle 7, and its
 later beats in the cycles that follow. This holds for every bank and for
-reads whose bytes come from the other port's write entries. A read meets no
-conflict when its bank has had no other request from either port in its
-handshake cycle and the 8 cycles before, no drain is running (``fl_req`` low and no
-waiting commit), and no earlier request of its port is waiting. The
-latency test measures the bound on such reads.
+reads whose bytes come from the other port's write entries. The latency test
+measures the bound on such reads. A read meets no conflict when all of the
+following hold in its handshake cycle:
+
+- Its bank has had no other request from either port in that cycle and the 8
+  cycles before, and every earlier read of the bank has had its last beat.
+- Every write to the bank from either port was answered 22 or more cycles
+  before, and the bank has taken its header before the handshake cycle. At
+  beat_limit 1 every such write has also been written into the bank.
+- No drain is running (``fl_req`` low and no waiting commit).
+- No earlier request of its port is waiting, no earlier read of the port has a
+  beat in cycle 7 or later, and no write or ERROR answer of the port has been
+  queued for 8 cycles.
+- No write of its port has been ready to go to its bank for the number of
+  cycles set in CONFIG header_limit.
+
+A write goes to its bank as a header, the lookup that opens its commit, and
+that lookup can take the slot that a read needs. When nothing else is in
+flight, the bank takes the header 2 cycles after the write's answer. A write
+that waits behind the other port's older write of the line is offered only
+after that write's header, its commit and its release, and after the two
+edges by which the ownership tracker follows a release. The bank takes such a
+header at most 21 cycles after the write's own answer, when the older write has
+four partial beats and is complete in the same cycle. Reads of its port and other traffic of its bank
+can hold a header longer, so the second condition asks for the header itself.
+At beat_limit 1 the read-modify-write of a partial beat makes the next beat
+wait one cycle, which is enough for the guard below to hold back reads.
 
 A read is delayed by the following:
 
@@ -378,8 +404,14 @@ A read is delayed by the following:
        set in CONFIG beat_limit.
      - The bank takes no new read until that beat is written (see
        `Starvation guard`_).
+   * - The header of a write to the bank (see above).
+     - It takes the lookup slot.
    * - The bank waits for a drain of its set (see `Meeting cases`_).
      - The drain's lookup and data accesses go first.
+   * - A step of a drain in the bank has waited 7 cycles (see `Flush
+       interface`_).
+     - A lookup step takes the next lookup slot. While the row reads of such
+       a step are pending, the bank grants no read, for at most 10 cycles.
 
 Each lookup slot that a read loses to another lookup adds at most two cycles.
 Because ``pX_req_ready`` stays low for N-1 cycles after an N-beat read, a
@@ -408,6 +440,17 @@ taken at most L + 5 cycles after it became ready. A full beat is written at
 the end of the cycle after it is taken. A partial beat is read and merged
 first and is written one cycle later.
 
+While a drain runs in the bank, a drain step that has waited 7 cycles also
+holds off beats until its four row reads are done (see `Flush interface`_).
+Those reads follow the data-macro cycles of reads already granted, so with
+reads in every cycle they add up to 4 cycles. A ready beat is then taken at
+most L + 9 cycles after it became ready, and the last two columns of the table
+below are 4 cycles later (c + L + 10 and c + L + 11, or c + 18 and c + 19 at
+the reset value). Without reads the first column holds, because a commit keeps
+the data macro busy for at most 8 cycles (four partial beats), too few to keep
+a drain step waiting 7 cycles and still have a beat to take, and the next
+commit's beats come only after a new header.
+
 .. list-table:: Latest write of a commit beat that is ready in cycle c
    :header-rows: 1
 
@@ -423,6 +466,9 @@ first and is written one cycle later.
      - end of cycle c + 2
      - end of cycle c + L + 7
      - end of cycle c + 15
+
+A beat offered right behind a partial beat of its commit waits one more cycle
+in the first column, for that beat's read-modify-write.
 
 The bound applies to each beat of a commit in turn. The starve test measures
 it on every bank at beat_limit 1, 8 and 15, with one port streaming 4-beat
@@ -461,10 +507,12 @@ all its beats. The write that is complete first is the older. When two are
 complete in the same cycle, port A's write is the older, so port B's bytes
 win.
 
-A write waits for its entry only when, at its request, its port holds
-``INFLIGHT_ENTRIES`` entries or an entry of the same line. When neither write
-waited, the write whose last beat was handed over first is the older, with
-port A first on a tie. In every case a write that was answered before the last
+A write waits for its entry when, at its request, its port holds
+``INFLIGHT_ENTRIES`` entries or an entry of the same line, three or more
+answers are queued, or an earlier request of the port waits (a read waits when
+its first beat is later than cycle 7). When neither write waited, the write
+whose last beat was handed over first is the older, with port A first on a
+tie. In every case a write that was answered before the last
 beat of the other port's write was handed over is the older.
 
 Meeting cases
@@ -523,7 +571,10 @@ Meeting cases
      - The bank drains one of the two lines at once, whatever ``fl_req``
        and CONFIG flush_enable are, and takes no other write until the
        waiting write has its way. Reads of the bank go on behind the drain.
-       Progress depends only on the back end taking the drained beats.
+       If the flush is draining a line of another bank, that drain ends in
+       bounded time whatever the hosts do (see `Flush interface`_), and the
+       urgent drain follows it. Progress depends only on the back end taking
+       the drained beats.
    * - A tag parity error found by a lookup.
      - The bad way is invalidated and its line is lost. A read answers ERROR
        on every beat. A write goes on and takes a way. STATUS records the
@@ -534,15 +585,18 @@ Meeting cases
 Throughput
 ----------
 
-Each port takes and returns one beat per cycle, two in all, while both ports
-stream 4-beat writes or reads with full masks and the lines in flight at one
-time fall in different banks (consecutive line addresses, for example). The
-workload test measures this as ``bench_beats_per_cycle`` and it must be at
-least 2.0 (the statement of work, Function).
+The target is that of the statement of work (Function): each port takes one
+beat per cycle, two in all, for full-mask writes of 1 to 4 beats while the
+lines in flight at one time fall in different banks (consecutive line
+addresses, for example), and ``INFLIGHT_ENTRIES`` changes conflict depth, not
+peak throughput. The workload test measures 4-beat reads and writes as
+``bench_beats_per_cycle`` and one-beat writes as
+``bench_one_beat_writes_per_cycle``, and the goal of each is at least 2.0.
 
-Writes are limited by the entries. An entry is held from the write request
-until two cycles after its last beat has been written into the bank, so a
-port with N = ``INFLIGHT_ENTRIES`` entries sustains min(1, N b / L(b)) beats
+The target is missed for writes of fewer than four beats, and for 4-beat
+writes with fewer than five entries, because an entry is held from the write
+request until two cycles after its last beat has been written into the bank.
+A port with N = ``INFLIGHT_ENTRIES`` entries sustains min(1, N b / L(b)) beats
 per cycle for writes of b beats, where L(b) is the entry life in cycles. The
 rates below were measured by the testbench's workload run on the RTL, with
 both ports streaming. They fit L(b) = 2b + 11 on a bank without conflict. A
@@ -571,24 +625,39 @@ about b cycles longer.
      - 1 beat, full mask (``one_beat_writes_per_cycle``)
      - 0.76
 
-``INFLIGHT_ENTRIES`` is 5 by default, the smallest value that meets 2.0.
+``INFLIGHT_ENTRIES`` is 5 by default, the smallest value at which 4-beat
+writes reach 2.0.
 
 Flush interface
 ---------------
 
 The flush interface sends dirty lines to the back end. While ``fl_req`` is 1
 and CONFIG flush_enable is 1, the block drains dirty lines in bank cycles left
-idle by the host ports. A bank starts such a drain only in a cycle after one
-in which neither port offered it a command, so a bank that the hosts keep
-busy every cycle drains none of its lines until the traffic pauses.
+idle by the host ports. A drain takes three steps in its bank: a lookup, four
+data-row reads, and, after the back end has taken the fourth beat, a closing
+lookup that marks the line clean. Each step waits for bank cycles that the
+host ports leave free, but once the bank has had a drain step waiting for 7
+cycles, that step goes ahead of host traffic. A lookup step is then claimed
+even while a port offers the bank a command. While the row reads are due, the
+bank grants no new read and takes no commit beat until they are done.
+
+A lookup step therefore takes place at most 10 cycles after the bank is asked
+for it (7 cycles of waiting, then up to 3 for a host lookup already under
+way). The row reads can start in the cycle after the drain's lookup, and the
+last of them comes at most 17 cycles after that lookup (7 cycles of waiting,
+up to 6 more while reads already granted hold the data macro, and the four
+reads). Drains go on, more slowly, while the hosts keep a bank busy in every
+cycle, and a drain that has started ends in bounded time whatever the host
+ports do.
 
 A drain sends exactly four beats on ``fl_*``, beats 0 to 3 in order, all with
 the same ``fl_addr`` and ``fl_owner``. Every beat is sent, even one whose mask
 is 0. ``fl_valid`` stays high and the beat stays
 stable until the cycle in which ``fl_ready`` is high. One line is drained at a
-time, and with a back end that takes every beat at once the RTL drains about
-one line in 17 to 20 cycles. A drain that has started finishes even if
-``fl_req`` falls. The order in which dirty lines are drained is free.
+time, and with a back end that takes every beat at once and no host traffic
+in the bank the RTL drains about one line in 17 to 20 cycles. A drain that has
+started finishes even if ``fl_req`` or flush_enable falls. The order in which
+dirty lines are drained is free.
 
 After the fourth beat is taken, the line becomes clean unless a write reached
 it during the drain, in which case it stays dirty and will be drained again
@@ -613,8 +682,16 @@ It falls at most two cycles after the handshake of a write request (cycle 2
 at the latest) and stays low until that write's line has been drained. When
 ``fl_empty`` is 1 in cycle t, every write taken in cycle t-2 or earlier has
 been sent and taken on the flush interface, or was lost to a reset or a
-reported parity error. Reads do not affect it. It is 1 during a core reset
-and the initialization sweep.
+reported parity error. Reads do not affect it. It is 1 through a core reset
+(see `Core reset alone`_) and the initialization sweep.
+
+It rises at most 16 cycles after the fourth beat of the last drain is taken,
+if nothing else holds it low, whatever reads the hosts send. The bank is asked
+for the closing lookup in the cycle after that beat, takes it at most 10
+cycles later (see `Flush interface`_), and ``fl_empty`` rises 5 cycles after
+the closing lookup, once the flush unit is idle and the dirty map is updated.
+When no host request reaches that bank, the closing lookup comes at once and
+``fl_empty`` rises 7 cycles after the fourth beat is taken.
 
 Pass-through bus
 ----------------
@@ -682,9 +759,10 @@ Registers
      - SCRATCH
      - RW
      - ring
-     - 0x00000000
+     - 0x00000000, 32 bits
 
-Bits not listed read 0 and ignore writes.
+Bits not listed read 0 and ignore writes. Addresses in the range that are not
+a multiple of four hold no register.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -746,8 +824,15 @@ An armed INJECT acts at the next tag lookup of that bank, from either port or
 a drain. That lookup writes way 0 of its set back with inverted parity. The
 next lookup of that set then finds the error. A read answers ERROR on every
 beat, way 0 is invalidated, and STATUS records bank, set and way 0 (with bit 2
-if way 0 held a dirty line). A parity error reported in the cycle in which a
-CLEAR is applied is kept.
+if way 0 held a dirty line). When that lookup is a drain's, the drain still
+sends its line, and its closing lookup finds the error and invalidates way 0,
+with bit 2 if way 0 held a dirty line, even when that line is the one just
+sent. A host lookup of the set between the two finds the error first. A parity
+error reported in the cycle in which a CLEAR is applied is kept.
+
+Arming a bank that is already armed leaves one error armed. An arm that the
+core applies in the cycle in which a lookup takes the armed error arms a new
+one.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -761,11 +846,21 @@ CLEAR with bit 0 clear act in the node.
 The node holds one core register write at a time. A core register write is
 dropped, and sets STATUS bit 12, when it arrives while the previous one is
 still pending or while the core is in reset or sweeping its tags. At the
-functional clock periods, a core register write one or two ring cycles
-after another is dropped, and one three or more ring cycles after the
-previous one is applied, since the node sees the core's acknowledge of the
-previous write only at the second ring edge after it. CLEAR bit 1 clears STATUS bit 12 in the node at once, but a write
-that is dropped in the same message still sets it.
+functional clock periods, a core register write one or two ring cycles after
+another is dropped, counted from the last core register write that was not
+dropped, and one three or more ring cycles after it is applied, since the node
+sees the core's acknowledge of that write only at the second ring edge after
+it. CLEAR bit 1 clears STATUS bit 12 in the node at once, but a write that is
+dropped in the same message still sets it.
+
+The node takes the core's idle state (neither in reset nor sweeping) through
+its own two-flop synchronizer on ``ring_clk``, which only a core reset clears.
+The state leaves the core one ``clk`` cycle after the host ready outputs rise
+at the end of the sweep, so a core register write can still be dropped in the
+ring cycle in which they rise and in the two ring cycles after it, and one in
+any later ring cycle is applied. The second of those two is affected only when
+the ready outputs rise within about one ``clk`` period of the end of their
+ring cycle. A ring reset leaves this synchronizer as it is.
 
 Reads of STATUS and CONFIG return copies that the core sends to the node
 whenever they change. A read returns the new value at the latest 16 ring
@@ -788,14 +883,20 @@ Core reset alone
 
 While ``rst_n`` is low, ``pX_req_ready``, ``pX_wr_ready``, ``pX_rsp_valid``
 and ``fl_valid`` are low from the moment ``rst_n`` falls, so no request, write
-beat or flush beat completes at the next edge. ``fl_empty`` is 1.
+beat or flush beat completes at the next edge. ``fl_empty`` is 1 from the
+first ``clk`` edge after ``rst_n`` falls.
 
 A core reset discards everything in flight. Requests taken before it get no
 further response beats, written entries are lost, a drain in progress is
 abandoned, and every line in the cache, dirty or not, is invalidated. CONFIG
-returns to its reset value and a pending INJECT is disarmed. The STATUS parity
-bits and location are cleared. Until the sweep ends, reads show STATUS bit 0
-set with the parity bits and location clear, and CONFIG at its reset value.
+returns to its reset value (0x881) and a pending INJECT is disarmed, also after
+a core reset of 3 ``clk`` cycles, shorter than a ``ring_clk`` period. The core
+side of the node's handshakes stays in reset until the core reset,
+synchronized into ``ring_clk``, has come back through two flops on ``clk``, so
+the ring side is reset too and no core register write taken before the reset
+is applied after it. The STATUS parity bits and location are cleared. Until
+the sweep ends, reads show STATUS bit 0 set with the parity bits and location
+clear, and CONFIG at its reset value.
 
 The ring node keeps running. It forwards messages, answers reads, reports
 STATUS bit 0 as 1, and drops writes to core registers as described above.
@@ -815,9 +916,9 @@ node keeps its copies of STATUS and CONFIG, and the core sends them again
 after the ring reset, so reads return the core's values within the 16 ring
 cycles given above.
 
-The ring must send the node nothing for three ring cycles after
-``ring_rst_n`` rises. A message in the fourth ring cycle is handled, and a
-core register write in that cycle is applied.
+The ring sends the node nothing in the ring cycle in which ``ring_rst_n``
+rises and in the three after it. A message in the next ring cycle is handled,
+and a core register write in that cycle is applied.
 
 Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~
