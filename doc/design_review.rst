@@ -67,9 +67,12 @@ Findings of the plan's review
      - One-beat writes need seven entries for one beat per cycle, and two
        entries give only 0.8 beats per cycle even on 4-beat lines.
      - serious
-     - The target holds on 4-beat lines and the specification gives the
-       measured rate for shorter writes. ``INFLIGHT_ENTRIES`` is 5, the
-       smallest value at which the workload run reaches 2.0 beats per cycle.
+     - None. An entry is held until its line has been written into the
+       bank, so the statement of work's target of one beat per cycle on each
+       port is met by 4-beat writes and missed by shorter ones. The miss is
+       listed in ``signoff/pending`` (goal
+       ``bench_one_beat_writes_per_cycle``). ``INFLIGHT_ENTRIES`` is 5, the
+       smallest value at which 4-beat writes reach 2.0 beats per cycle.
      - ``workload`` (``beats_per_cycle``, ``one_beat_writes_per_cycle``)
    * - R7
      - A ring reset alone after an odd number of register writes leaves the
