@@ -192,7 +192,8 @@ that the flush reads follows each tag write-back one cycle later.
 Each bank keeps a reservation map of its 1RW data macro. A read of N beats is
 granted its lookup only if the rows at g+3 to g+2+N are free. Write beats,
 read-modify-writes and drain reads take only unreserved edges, and commit
-beats take them ahead of ordinary drain reads. A partial beat starts only
+beats take them ahead of ordinary drain reads until the drain guard below
+acts. A partial beat starts only
 when both of its edges are unreserved. Reads never reserve the second edge of
 a partial beat, because their rows start three edges after the grant.
 ``read_ok`` is registered from the map after the edge's shift and stays exact
@@ -202,11 +203,20 @@ waits for another read's beats.
 
 The lookup slot goes first to an urgent drain, then to a waiting commit's
 retry, then to host commands (round robin between the ports per bank), and
-last to ordinary drains and cleans. These claim a slot only in the cycle after
-one in which no port presented a command for the bank, so a bank under
-continuous host traffic drains nothing ordinarily. Urgent drains are not
-affected. ``read_ok`` and ``header_ok`` rise one cycle after the condition
-that holds them low has cleared.
+last to ordinary drains and cleans. These claim a slot in the cycle after one
+in which no port presented a command for the bank. ``read_ok`` and
+``header_ok`` rise one cycle after the condition that holds them low has
+cleared.
+
+A drain guard bounds each step of a drain in flight (its lookup, its four row
+reads and its closing clean lookup). A 3-bit count runs while the bank has a
+drain step pending and restarts when none is. Once it reaches 7 the step goes
+ahead of host traffic: its lookup claims a slot even though a port presents a
+command, and no read is granted and no commit beat taken until its row reads
+are done. The flush unit has one drain in flight for all banks, so without the
+guard a bank kept busy by one port could hold an urgent drain of another bank
+for as long as that traffic lasts. The bounds that follow are given in the
+interface document (Flush interface).
 
 On a tag miss the bank returns its beats with a zero mask, so the merge takes
 no bytes from the bank. Drain beats carry the mask row as read.
@@ -432,7 +442,12 @@ synchronously from that output, since ASAP7 scan flops have no asynchronous
 reset, and data registers may go without reset. Each side of a crossing also
 takes the other domain's reset, synchronized by a ``wcu_reset_sync`` of its
 own, so that a reset of either domain returns both sides of every handshake
-to the same state. The node's copies of STATUS and CONFIG are the exception.
+to the same state. A core reset can be shorter than a ``ring_clk`` period,
+so the core side of the node's handshakes also stays in reset until the core
+reset, seen on the ring side, has come back through two flops on ``clk``. The
+node takes the core's idle state, which decides whether a core register write
+is dropped, through a synchronizer of its own that only a core reset clears.
+The node's copies of STATUS and CONFIG are the exception.
 They follow the core reset only, so a ring reset alone keeps them until the
 core sends them again. SCRATCH and STATUS bit 12 are held on the ring side
 and follow the ring reset only. ``test_mode`` bypasses the synchronizers.

@@ -127,7 +127,7 @@ typical-only views, so they are estimates.
 |---|---|---|---|
 | core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +13.0 ps at SS, +157.2 ps at TT, +232.1 ps at FF | `signoff` slack |
 | hold | met at every corner | +12.3 ps at SS, +11.3 ps at TT, +9.4 ps at FF | `signoff` slack |
-| throughput, 4-beat full-mask lines | at least 2.0 beats per cycle | 2.000 | bench, `+test=workload` |
+| throughput, full-mask writes of 1 to 4 beats | one beat per cycle on each port, 2.0 in all, at any `INFLIGHT_ENTRIES` (goal `bench_one_beat_writes_per_cycle`) | **missed**: 2.000 for 4-beat lines, 1.760, 1.333 and 0.760 for 3, 2 and 1 beats at 5 entries; 1.253 to 0.440 at 3 entries (RTL of 039fdb9) | bench, `+test=workload`; runs/entries.rst |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7, RTL and final netlist | bench, gatesim, runs/latency.rst |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, gatesim |
 | coverage | 90% of lines and branches | 100% of 1,147 lines and 100% of 486 branches | `signoff` coverage |
@@ -325,9 +325,13 @@ Open, and weaknesses, with their causes:
   REQUEST at the edge where it sees the acknowledge. So the acknowledge is
   never high outside REQUEST, the term always equals the acknowledge, and no
   test at the ports can see the mutant.
-- Ordinary drains wait for an idle bank cycle, so a bank that is busy every
-  cycle drains nothing until traffic pauses (doc/interface.rst, Flush
-  interface). Urgent drains are not affected.
+- Throughput (specification's target, missed): one-beat full-mask writes
+  reach 0.760 beats per cycle on both ports together against 2.0, and only
+  4-beat lines at five or more entries reach 2.0 (runs/entries.rst). An
+  entry is held from its request until two cycles after its last beat is
+  written into its bank, about 2b + 11 cycles for b beats, so five entries a
+  port can't carry short writes at one beat a cycle. The miss stands in
+  `signoff/pending` under the goal `bench_one_beat_writes_per_cycle`.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
 - CI took 17.3 minutes in a rehearsal on a clean clone of f49c759 with an
