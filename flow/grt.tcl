@@ -86,6 +86,7 @@ if {$overflow == 0} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     report_slack "after repair"
+    write_db $build/grt_before_hold.odb
 
     # hold, only where a few buffers will do
     # each hold buffer reroutes its nets, which is affordable for small misses only
@@ -98,6 +99,20 @@ if {$overflow == 0} {
         global_route -end_incremental
         estimate_parasitics -global_routing
         report_slack "after hold repair"
+        tee -append -file $report {report_check_types -max_slew -violators}
+        tee -append -file $report {report_checks -path_delay max -scenes slow -format full}
+
+        # design and setup repair once more, keeping the hold buffers
+        # the delay cells are weak, and with their nets rerouted the hold repair left slews up to 437 ps and took
+        # setup from -6 to -92 ps on the mended RTL
+        repair_design -slew_margin 20 -cap_margin 20 -max_utilization [expr {int($max_utilization * 100)}]
+        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 \
+            -max_utilization [expr {int($max_utilization * 100)}]
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        report_slack "after repair following hold"
     } else {
         note "hold below $hold_floor ps, not repaired at global route"
     }

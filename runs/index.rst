@@ -612,3 +612,25 @@ that trial and of the clock tree and global route runs x6. The release 1.1 attem
      - 76,092
      -
      - `release.rst <release.rst>`_
+   * - write rates by line length
+     - 039fdb9 (RTL), scratch copies with the workload's line length and INFLIGHT_ENTRIES changed
+     - ``signoff run --only design,bench`` on each copy (``runs/entries/write_rates``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `entries.rst <entries.rst>`_
+   * - release 1.2 candidate, mended RTL (r15)
+     - 039fdb9
+     - ``make build/kenai_wcu/final.gds THREADS=8`` in a clean clone; detailed route at about 63 violations when the machine was shut down, so no routed result
+     - -92.3 (global route, after hold repair)
+     - -8,894
+     - +10.8 (SS), +4.9 (FF)
+     - 0
+     -
+     - 76,699
+     -
+     - `port-defects.rst <port-defects.rst>`_
