@@ -38,6 +38,7 @@ package kenai_wcu_tb_pkg;
     longint            not_before;
     longint            beats_from;
     int                tag;
+    int                fixed_tag;
     bit                accepted;
     bit                done;
     longint            t_req;
@@ -53,6 +54,7 @@ package kenai_wcu_tb_pkg;
     int                model_id;
 
     function new();
+      fixed_tag = -1;
       t_req = -1;
       t_data = -1;
       t_first_beat = -1;
@@ -278,6 +280,11 @@ module kenai_wcu_tb;
   logic [15:0]       hold_mask;
   bit                hold_owner;
   longint            drain_count = 0;
+  longint            last_drain_at = -1;
+  longint            empty_rose_at = -1;
+  bit                empty_before = 0;
+  int                empty_rise_worst = -1;
+  bit                streaming = 0;
   bit                write_now = 0;
   bit [1:0]          write_history = '0;
 
@@ -412,6 +419,8 @@ module kenai_wcu_tb;
     if (present[p] == null && req_q[p].size() > 0 && req_q[p][0].not_before <= cycle &&
         cycle >= last_accept[p] + req_q[p][0].idle) begin
       int tag = free_tag(p);
+      if (req_q[p][0].fixed_tag >= 0)
+        tag = outstanding[p][req_q[p][0].fixed_tag] == null ? req_q[p][0].fixed_tag : -1;
       if (tag >= 0) begin
         r = req_q[p].pop_front();
         r.tag = tag;
@@ -470,6 +479,32 @@ module kenai_wcu_tb;
     outstanding[p][r.tag] = null;
   endfunction
 
+  function automatic string answer_kind(host_req r);
+    return r.op == OP_WRITE ? "OKAY answer of write" : "ERROR answer of reserved op";
+  endfunction
+
+  // write and ERROR answers share one order per port
+  function automatic void check_answer_order(int p, host_req r);
+    host_req first;
+    if (write_order[p].size() > 0 && write_order[p][0] == r) begin
+      void'(write_order[p].pop_front());
+      return;
+    end
+    if (write_order[p].size() == 0) begin
+      fail($sformatf("port %0d: %s tag %0d that is not queued", p, answer_kind(r), r.tag));
+      return;
+    end
+    first = write_order[p][0];
+    fail($sformatf("port %0d: %s tag %0d (taken in cycle %0d) came before the %s tag %0d taken in cycle %0d",
+                   p, answer_kind(r), r.tag, r.t_req, answer_kind(first), first.tag, first.t_req));
+    foreach (write_order[p][i]) begin
+      if (write_order[p][i] == r) begin
+        write_order[p].delete(i);
+        break;
+      end
+    end
+  endfunction
+
   function automatic void sample_response(int p);
     host_req r;
     int status = int'(rsp_status(p));
@@ -500,10 +535,7 @@ module kenai_wcu_tb;
                        p, r.tag, status, rsp_last(p)));
       if (r.t_data < 0 || cycle <= r.t_data)
         fail($sformatf("port %0d write tag %0d answered before its last beat", p, r.tag));
-      if (write_order[p].size() == 0 || write_order[p][0] != r)
-        fail($sformatf("port %0d write tag %0d answered out of request order", p, r.tag));
-      else
-        void'(write_order[p].pop_front());
+      check_answer_order(p, r);
       model.answer(r.model_id, cycle);
       finish_req(p, r);
     end else if (r.op == OP_READ) begin
@@ -533,6 +565,7 @@ module kenai_wcu_tb;
       if (status != STATUS_ERROR || !rsp_last(p))
         fail($sformatf("port %0d reserved op tag %0d: status %0d last %0d, expected ERROR and last",
                        p, r.tag, status, rsp_last(p)));
+      check_answer_order(p, r);
       finish_req(p, r);
     end
   endfunction
@@ -564,6 +597,8 @@ module kenai_wcu_tb;
         read_order[p].push_back(r);
         read_block[p] = r.beats - 1;
         read_beats += r.beats;
+      end else begin
+        write_order[p].push_back(r);
       end
     end
 
@@ -623,6 +658,7 @@ module kenai_wcu_tb;
         message = model.note_drain(flush_addr, flush_first, cycle, flush_data, flush_mask, flush_owner);
         if (message != "") fail($sformatf("flush of line %07h: %s", flush_addr, message));
         drain_count++;
+        last_drain_at = cycle;
         flush_beat = 0;
       end
     end else if (fl_valid) begin
@@ -689,6 +725,8 @@ module kenai_wcu_tb;
     sample_flush();
     sample_passthru();
     check_empty();
+    if (fl_empty && !empty_before) empty_rose_at = cycle;
+    empty_before = fl_empty;
     core_reset_hit = 0;
 
     if (!hosts_idle() && cycle - last_progress > 3000) begin
@@ -924,15 +962,30 @@ module kenai_wcu_tb;
     end
   endtask
 
-  // assert somewhere inside a cycle, not on an edge
-  task automatic core_reset(int low_cycles);
-    #(clk_period_ns * (0.13 + 0.7 * real'(random_below(100)) / 100.0));
+  task automatic core_reset_pulse(int low_cycles);
     rst_n = 1'b0;
     core_reset_hit = 1;
     in_init = 1;
     drop_core_state();
     #(clk_period_ns * real'(low_cycles));
     rst_n = 1'b1;
+  endtask
+
+  // assert somewhere inside a cycle, not on an edge
+  task automatic core_reset(int low_cycles);
+    #(clk_period_ns * (0.13 + 0.7 * real'(random_below(100)) / 100.0));
+    core_reset_pulse(low_cycles);
+  endtask
+
+  // Assert a quarter of a clk period after the given number of clk half
+  // periods from a ring_clk edge, so that the pulse covers exactly its clk
+  // edges while its phase steps across the ring period.
+  task automatic core_reset_ring_phase(int low_cycles, int half_periods);
+    @(posedge ring_clk);
+    @(negedge clk);
+    repeat (half_periods) @(clk);
+    #(clk_period_ns * 0.25);
+    core_reset_pulse(low_cycles);
   endtask
 
   // both resets stay low through the shift and the first functional edges after it
@@ -1542,6 +1595,104 @@ module kenai_wcu_tb;
     final_checks(40);
   endtask
 
+  localparam int URGENT_BOUND = 64;
+  localparam int EMPTY_BOUND = 24;
+
+  // every write has been drained since its last beat
+  function automatic bit all_drained(host_req writes[$]);
+    foreach (writes[i])
+      if (model.drains_after(writes[i].addr, writes[i].t_data) == 0) return 0;
+    return 1;
+  endfunction
+
+  // fl_empty after the back end took the last beat of the last dirty line
+  task automatic empty_rise(string what);
+    longint from = last_drain_at;
+    int delay;
+    while (!(fl_empty && empty_rose_at > from) && cycle < from + 400) step(1);
+    if (!(fl_empty && empty_rose_at > from)) begin
+      fail($sformatf("%s: fl_empty still low %0d cycles after the back end took the last beat of the last dirty line",
+                     what, cycle - from));
+      return;
+    end
+    delay = int'(empty_rose_at - from);
+    if (delay > EMPTY_BOUND)
+      fail($sformatf("%s: fl_empty rose %0d cycles after the back end took the last beat of the last dirty line, bound %0d",
+                     what, delay, EMPTY_BOUND));
+    if (delay > empty_rise_worst) empty_rise_worst = delay;
+  endtask
+
+  // Port B keeps bank 2 busy with reads, with 4-beat reads or one-beat reads
+  // in every cycle, while an ordinary drain of bank 2 is open. A write that
+  // waits on the full set 29 of bank 5 must still get its urgent drain.
+  task automatic urgent_beside_busy_bank(bit single);
+    logic [25:0] full_set[3] = '{26'h006_00ed, 26'h006_01ed, 26'h006_02ed};
+    string what = single ? "one-beat reads of bank 2" : "4-beat reads of bank 2";
+    host_req writes[$];
+    host_req waiting;
+    longint t;
+    bit urgent = 0;
+
+    drain_all(2000);
+    fl_req = 1'b0;
+    fl_ready_force = 1;
+    writes.push_back(write_line(0, 26'h005_003a, 4));
+    wait_idle(300);
+    step(10);
+
+    // fl_req rises just before the read stream, so the ordinary drain of
+    // bank 2 is open when the stream takes the bank
+    fl_req = 1'b1;
+    step(2);
+
+    // read stream until the checks are done, each read in the first cycle that ready allows
+    streaming = 1;
+    fork
+      for (int i = 0; streaming; i++) begin
+        while (req_q[1].size() < 4) void'(read_line(1, line_addr(96 + i % 3, 8 + i % 16, 2), single ? 1 : 4));
+        step(1);
+      end
+    join_none
+    step(100);
+    fl_req = 1'b0;
+    if (all_drained(writes)) empty_rise({what, ", line 005003a drained"});
+
+    // full set in bank 5
+    for (int i = 0; i < 3; i++) writes.push_back(write_line(0, full_set[i], i < 2 ? 4 : 1));
+    waiting = writes[3];
+    wait_done(waiting, 300, "write to a set of two dirty ways beside a busy bank");
+    t = cycle;
+
+    // The bank 2 drain can have its four beats and its clean-up left, each
+    // held by the read stream for a bounded time, and the urgent line then
+    // needs its own lookup and first data read.
+    while (!urgent && cycle < t + 1500) begin
+      step(1);
+      if (fl_valid && (fl_addr == full_set[0] || fl_addr == full_set[1])) urgent = 1;
+    end
+    if (!urgent)
+      fail($sformatf("%s: no urgent drain of set 29 in bank 5 within 1500 cycles of the waiting write's answer", what));
+    else if (cycle - t > URGENT_BOUND)
+      fail($sformatf("%s: urgent drain of set 29 in bank 5 starts %0d cycles after the waiting write's answer, bound %0d",
+                     what, cycle - t, URGENT_BOUND));
+    else
+      $display("%s: urgent drain %0d cycles after the waiting write's answer", what, cycle - t);
+
+    // every line drained, then fl_empty
+    fl_req = 1'b1;
+    t = cycle;
+    while (!all_drained(writes) && cycle < t + 400) step(1);
+    if (!all_drained(writes))
+      fail($sformatf("%s: dirty lines not drained within 400 cycles of fl_req", what));
+    else
+      empty_rise({what, ", every line drained"});
+    fl_req = 1'b0;
+
+    streaming = 0;
+    wait_idle(3000);
+    fl_ready_force = -1;
+  endtask
+
   task automatic test_flush();
     host_req r;
     host_req z;
@@ -1670,6 +1821,13 @@ module kenai_wcu_tb;
     else $display("FIGURE flush_cycles_per_line %0.2f", real'(cycle - t) / 32.0);
     fl_ready_force = -1;
 
+    // urgent drain beside a busy bank
+    urgent_beside_busy_bank(1'b0);
+    urgent_beside_busy_bank(1'b1);
+    if (empty_rise_worst >= 0)
+      $display("fl_empty rose at most %0d cycles after the last dirty line was drained under a read stream",
+               empty_rise_worst);
+
     // toggling fl_req
     fl_stall_pct = 50;
     for (int i = 0; i < 60; i++) begin
@@ -1756,6 +1914,29 @@ module kenai_wcu_tb;
     check_parity_status(bank, set, "read");
   endtask
 
+  // A reserved op taken while the write before it still takes its beats must
+  // be answered after that write.
+  task automatic reserved_after_write();
+    for (int p = 0; p < 2; p++) begin
+      for (int delay = 1; delay <= 6; delay++) begin
+        longint base = cycle + 4;
+        host_req w = make_req(p, OP_WRITE, 26'h000_0040, 4);
+        host_req r = make_req(p, 2 + (delay + 1) % 2, 26'h000_0040, 1);
+        w.fixed_tag = 163;
+        w.not_before = base;
+        r.fixed_tag = 1;
+        r.not_before = base + delay;
+        issue(w);
+        issue(r);
+        wait_idle(200);
+        if (r.t_req - w.t_req != delay || w.t_data - w.t_req != 3)
+          fail($sformatf("port %0d: reserved op taken %0d cycles after the write, planned %0d, write beats over %0d cycles",
+                         p, r.t_req - w.t_req, delay, w.t_data - w.t_req + 1));
+        step(10);
+      end
+    end
+  endtask
+
   task automatic test_errors();
     host_req r;
     host_req w;
@@ -1764,6 +1945,8 @@ module kenai_wcu_tb;
     int drained;
     fl_req = 1'b0;
     fl_stall_pct = 0;
+
+    reserved_after_write();
 
     // reserved opcodes
     for (int i = 0; i < 8; i++) begin
@@ -1835,6 +2018,71 @@ module kenai_wcu_tb;
     final_checks(24);
   endtask
 
+  // Core resets of 3 and 4 cycles at phases across a ring period. CONFIG must
+  // come back at its reset value and drains must follow fl_req. In the
+  // second round INJECT is the last core register write before the reset,
+  // and the armed fault must not reach a lookup after the sweep.
+  task automatic short_reset_sweep();
+    host_req w;
+    host_req r;
+    logic [31:0] value;
+    for (int low = 3; low <= 4; low++) begin
+      for (int half = 0; half < 18; half++) begin
+        string what = $sformatf("%0d-cycle core reset %0d clk half periods after a ring edge", low, half);
+        longint t;
+
+        // CONFIG and drains
+        fl_req = 1'b0;
+        fl_ready_force = 1;
+        ring_write(REG_CONFIG, 32'h0000_0b71);
+        ring_wait(6);
+        ring_expect(REG_CONFIG, CONFIG_BITS, 32'h0000_0b71, {"CONFIG before a ", what});
+        core_reset_ring_phase(low, half);
+        wait_init();
+        ring_wait(20);
+        ring_expect(REG_CONFIG, CONFIG_BITS, CONFIG_RESET, {"CONFIG after a ", what});
+        ring_expect(REG_STATUS, 32'h1fff, 32'h0, {"STATUS after a ", what});
+        w = write_line(half % 2, line_addr(90, half, 1), 4);
+        wait_done(w, 200, {"write after a ", what});
+        fl_req = 1'b1;
+        t = cycle;
+        while (model.drains_after(w.addr, w.t_data) == 0 && cycle < t + 400) step(1);
+        if (model.drains_after(w.addr, w.t_data) == 0)
+          fail($sformatf("dirty line %07h not drained within 400 cycles of fl_req after a %s", w.addr, what));
+        fl_req = 1'b0;
+
+        // INJECT of bank 3 before the reset
+        ring_write(REG_INJECT, 32'h0000_0007);
+        ring_wait(6);
+        core_reset_ring_phase(low, half);
+        wait_init();
+        ring_wait(4);
+        w = write_line(0, line_addr(91, half, 3), 4);
+        wait_done(w, 200, {"write to bank 3 after INJECT and a ", what});
+        // the line is lost if the fault fires, so it is judged here
+        model.set_exempt(w.addr, 1);
+        r = read_line(1, w.addr, 4);
+        r.nocheck = 1;
+        wait_done(r, 200, {"read of bank 3 after INJECT and a ", what});
+        if (r.status[0] == STATUS_ERROR) model.lose_line(w.addr, cycle);
+        model.set_exempt(w.addr, 0);
+        ring_wait(6);
+        ring_read(REG_STATUS, value);
+        if (r.status[0] != STATUS_OKAY || value[2:1] != 2'b00) begin
+          fail($sformatf("INJECT of bank 3 before a %s: read of line %07h answers status %0d, STATUS %08h",
+                         what, w.addr, r.status[0], value));
+          ring_write(REG_CLEAR, 32'h1);
+        end else begin
+          for (int k = 0; k < 4; k++)
+            if (r.status[k] != STATUS_OKAY || r.rdata[k] !== w.data[k])
+              fail($sformatf("INJECT of bank 3 before a %s: beat %0d of line %07h reads status %0d", what, k, w.addr,
+                             r.status[k]));
+        end
+      end
+    end
+    fl_ready_force = -1;
+  endtask
+
   task automatic test_core_reset();
     logic [25:0] pool[$];
     host_req r;
@@ -1842,6 +2090,7 @@ module kenai_wcu_tb;
     ring_msg message;
     logic [31:0] value;
     make_pool(pool, 16, 40);
+    short_reset_sweep();
     fl_req = 1'b1;
     fl_stall_pct = 30;
 
@@ -1950,6 +2199,40 @@ module kenai_wcu_tb;
     final_checks(8);
   endtask
 
+  // A ring reset that begins 0 to 3 ring cycles after the end of the tag
+  // sweep. The ring sends nothing in the ring cycle in which ring_rst_n rises
+  // and the three after it, and a CONFIG write in the fourth must be applied.
+  task automatic write_after_sweep_and_ring_reset();
+    real offsets[3] = '{1.5, 4.0, 7.0};
+    for (int delay = 0; delay < 4; delay++) begin
+      foreach (offsets[i]) begin
+        string what = $sformatf("CONFIG write in the fourth ring cycle after a ring reset begun %0d ring cycles after the tag sweep (%0.1f ns after the edge)",
+                                delay, offsets[i]);
+        ring_msg write;
+        longint rise;
+        core_reset(8);
+        wait_init();
+        ring_wait(delay);
+        #(offsets[i]);
+        ring_rst_n = 1'b0;
+        #(20.0);
+        ring_rst_n = 1'b1;
+        rise = ring_cycle;
+        ring_wait(4);
+        write = make_ring(1'b1, REG_CONFIG, 32'h0000_0251);
+        ring_q.push_back(write);
+        ring_wait(2);
+        if (!write.sent || write.at != rise + 5)
+          fail($sformatf("%s: write sent=%0d at ring edge %0d after the rise, planned 5", what, write.sent, write.at - rise));
+        ring_wait(10);
+        ring_expect(REG_CONFIG, CONFIG_BITS, 32'h0000_0251, what);
+        ring_expect(REG_STATUS, 32'h1000, 32'h0, what);
+        ring_write(REG_CLEAR, 32'h2);
+        ring_wait(4);
+      end
+    end
+  endtask
+
   task automatic test_ring_reset();
     logic [25:0] pool[$];
     logic [31:0] value;
@@ -2018,6 +2301,12 @@ module kenai_wcu_tb;
     ring_wait(16);
     ring_write(REG_CONFIG, CONFIG_RESET);
     ring_wait(10);
+
+    // core register write soon after a ring reset
+    wait_idle(4000);
+    drain_all(2000);
+    write_after_sweep_and_ring_reset();
+    fl_req = 1'b1;
 
     random_traffic(0, 40, pool, 40, 0);
     random_traffic(1, 40, pool, 40, 0);
