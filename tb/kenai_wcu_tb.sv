@@ -1622,6 +1622,12 @@ module kenai_wcu_tb;
     if (delay > empty_rise_worst) empty_rise_worst = delay;
   endtask
 
+  // a check beside the read stream is void once the stream has stopped
+  function automatic void check_stream(string what);
+    if (!streaming || cycle - last_accept[1] > 32)
+      fail($sformatf("%s: the read stream of bank 2 has taken no read for %0d cycles", what, cycle - last_accept[1]));
+  endfunction
+
   // Port B keeps bank 2 busy with reads, with 4-beat reads or one-beat reads
   // in every cycle, while an ordinary drain of bank 2 is open. A write that
   // waits on the full set 29 of bank 5 must still get its urgent drain.
@@ -1653,9 +1659,14 @@ module kenai_wcu_tb;
         step(1);
       end
     join_none
-    step(100);
+    t = cycle;
+    while (!all_drained(writes) && cycle < t + 100) step(1);
+    check_stream({what, ", ordinary drain"});
+    if (!all_drained(writes))
+      fail($sformatf("%s: line 005003a not drained within 100 cycles of fl_req", what));
+    else
+      empty_rise({what, ", line 005003a drained"});
     fl_req = 1'b0;
-    if (all_drained(writes)) empty_rise({what, ", line 005003a drained"});
 
     // full set in bank 5
     for (int i = 0; i < 3; i++) writes.push_back(write_line(0, full_set[i], i < 2 ? 4 : 1));
@@ -1670,6 +1681,7 @@ module kenai_wcu_tb;
       step(1);
       if (fl_valid && (fl_addr == full_set[0] || fl_addr == full_set[1])) urgent = 1;
     end
+    check_stream({what, ", urgent drain"});
     if (!urgent)
       fail($sformatf("%s: no urgent drain of set 29 in bank 5 within 1500 cycles of the waiting write's answer", what));
     else if (cycle - t > URGENT_BOUND)
@@ -1686,6 +1698,7 @@ module kenai_wcu_tb;
       fail($sformatf("%s: dirty lines not drained within 400 cycles of fl_req", what));
     else
       empty_rise({what, ", every line drained"});
+    check_stream({what, ", last drain"});
     fl_req = 1'b0;
 
     streaming = 0;
@@ -2238,6 +2251,10 @@ module kenai_wcu_tb;
     logic [31:0] value;
     longint drains;
     make_pool(pool, 16, 50);
+
+    // core register write soon after a ring reset
+    write_after_sweep_and_ring_reset();
+
     fl_req = 1'b1;
     fl_stall_pct = 20;
 
@@ -2301,12 +2318,6 @@ module kenai_wcu_tb;
     ring_wait(16);
     ring_write(REG_CONFIG, CONFIG_RESET);
     ring_wait(10);
-
-    // core register write soon after a ring reset
-    wait_idle(4000);
-    drain_all(2000);
-    write_after_sweep_and_ring_reset();
-    fl_req = 1'b1;
 
     random_traffic(0, 40, pool, 40, 0);
     random_traffic(1, 40, pool, 40, 0);
