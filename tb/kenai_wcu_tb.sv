@@ -1596,7 +1596,7 @@ module kenai_wcu_tb;
   endtask
 
   localparam int URGENT_BOUND = 64;
-  localparam int EMPTY_BOUND = 24;
+  localparam int EMPTY_BOUND = 16;
 
   // every write has been drained since its last beat
   function automatic bit all_drained(host_req writes[$]);
@@ -1703,6 +1703,62 @@ module kenai_wcu_tb;
 
     streaming = 0;
     wait_idle(3000);
+    fl_ready_force = -1;
+  endtask
+
+  localparam int DRAIN_SLOT_BOUND = 9;
+
+  // A drain step gives way to host traffic until it has waited 7 cycles, and
+  // a lone read holds it up for far fewer. Such a read can therefore lose only
+  // the lookup slot that the drain took before it came, two cycles at most,
+  // and never waits for the drain's row reads.
+  task automatic read_beside_drain(int port, int bank);
+    host_req resident = write_line(1 - port, line_addr(82, 11, bank), 4);
+    string what = $sformatf("port %0d one-beat read of bank %0d", port, bank);
+    int met = 0;
+    int worst = -1;
+    drain_all(1000);
+    fl_ready_force = 1;
+    for (int offset = -4; offset <= 12; offset++) begin
+      host_req dirty;
+      host_req r;
+      longint rise;
+      longint first_beat;
+      int latency;
+
+      // dirty line in another set of the bank
+      fl_req = 1'b0;
+      dirty = write_line(1 - port, line_addr(83, 12, bank), 4);
+      wait_idle(300);
+      step(30);
+
+      // fl_req rises, the read comes some cycles before or after
+      r = make_req(port, OP_READ, resident.addr, 1);
+      r.not_before = cycle + 8 + offset;
+      issue(r);
+      step(8);
+      fl_req = 1'b1;
+      rise = cycle + 1;
+      wait_done(r, 200, {what, " beside an ordinary drain"});
+      while (model.drains_after(dirty.addr, dirty.t_data) == 0 && cycle < rise + 200) step(1);
+      if (model.drains_after(dirty.addr, dirty.t_data) == 0) begin
+        fail($sformatf("%s: dirty line %07h not drained within 200 cycles of fl_req", what, dirty.addr));
+        continue;
+      end
+      first_beat = model.get_line(dirty.addr).drain_start;
+
+      latency = int'(r.t_first - r.t_req);
+      if (r.status[0] != STATUS_OKAY)
+        fail($sformatf("%s beside an ordinary drain: status %0d for a resident clean line", what, r.status[0]));
+      else if (latency > DRAIN_SLOT_BOUND)
+        fail($sformatf("%s taken %0d cycles after fl_req rose and %0d before the drain's first beat: first beat in cycle %0d, bound %0d",
+                       what, r.t_req - rise, first_beat - r.t_req, latency, DRAIN_SLOT_BOUND));
+      if (latency > worst) worst = latency;
+      if (r.t_req >= rise && r.t_req <= first_beat) met++;
+    end
+    if (met == 0) fail($sformatf("%s: no read taken between the rise of fl_req and the drain's first beat", what));
+    $display("%s beside an ordinary drain: first beat in cycle %0d at the latest, %0d reads taken while the drain ran",
+             what, worst, met);
     fl_ready_force = -1;
   endtask
 
@@ -1833,6 +1889,10 @@ module kenai_wcu_tb;
     if (drain_count < drains + 32) fail("32 dirty lines not drained within 3000 cycles");
     else $display("FIGURE flush_cycles_per_line %0.2f", real'(cycle - t) / 32.0);
     fl_ready_force = -1;
+
+    // lone reads beside an ordinary drain
+    read_beside_drain(0, 6);
+    read_beside_drain(1, 1);
 
     // urgent drain beside a busy bank
     urgent_beside_busy_bank(1'b0);
