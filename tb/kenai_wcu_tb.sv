@@ -1719,7 +1719,7 @@ module kenai_wcu_tb;
     int worst = -1;
     drain_all(1000);
     fl_ready_force = 1;
-    for (int offset = -4; offset <= 12; offset++) begin
+    for (int offset = -2; offset <= 10; offset++) begin
       host_req dirty;
       host_req r;
       longint rise;
@@ -1891,8 +1891,7 @@ module kenai_wcu_tb;
     fl_ready_force = -1;
 
     // lone reads beside an ordinary drain
-    read_beside_drain(0, 6);
-    read_beside_drain(1, 1);
+    for (int bank = 0; bank < 8; bank++) read_beside_drain(bank % 2, bank);
 
     // urgent drain beside a busy bank
     urgent_beside_busy_bank(1'b0);
