@@ -408,7 +408,7 @@ A read is delayed by the following:
      - It takes the lookup slot.
    * - The bank waits for a drain of its set (see `Meeting cases`_).
      - The drain's lookup and data accesses go first.
-   * - A step of a drain in the bank has waited 7 cycles (see `Flush
+   * - Drain steps have been pending in the bank for 7 cycles (see `Flush
        interface`_).
      - A lookup step takes the next lookup slot. While the row reads of such
        a step are pending, the bank grants no read, for at most 10 cycles.
@@ -440,7 +440,7 @@ taken at most L + 5 cycles after it became ready. A full beat is written at
 the end of the cycle after it is taken. A partial beat is read and merged
 first and is written one cycle later.
 
-While a drain runs in the bank, a drain step that has waited 7 cycles also
+While a drain runs in the bank, a drain step that has been pending 7 cycles also
 holds off beats until its four row reads are done (see `Flush interface`_).
 Those reads follow the data-macro cycles of reads already granted, so with
 reads in every cycle they add up to 4 cycles. A ready beat is then taken at
@@ -636,8 +636,9 @@ and CONFIG flush_enable is 1, the block drains dirty lines in bank cycles left
 idle by the host ports. A drain takes three steps in its bank: a lookup, four
 data-row reads, and, after the back end has taken the fourth beat, a closing
 lookup that marks the line clean. Each step waits for bank cycles that the
-host ports leave free, but once the bank has had a drain step waiting for 7
-cycles, that step goes ahead of host traffic. A lookup step is then claimed
+host ports leave free, but once the bank has had drain steps pending for 7
+cycles in a row (the step in hand counts from its first cycle, whether or not
+host traffic holds it back), that step goes ahead of host traffic. A lookup step is then claimed
 even while a port offers the bank a command. While the row reads are due, the
 bank grants no new read and takes no commit beat until they are done.
 

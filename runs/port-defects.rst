@@ -1,0 +1,149 @@
+Four defects at the ports
+=========================
+
+Four defects were found by driving the RTL at its ports with legal input.
+Each broke a rule of doc/interface.rst. They were mended together in commit
+ae40945, so that the block is laid out once, and the testbench has a test
+for each that fails on the RTL before the mend.
+
+Answer order after a reserved op
+--------------------------------
+
+A write of four beats on port A, then a reserved op one cycle later: the
+reserved op's ERROR answer came in cycle 3, ahead of the write's OKAY.
+``error_pop`` in ``wcu_port`` let a reserved op leave the input stage as soon
+as it was the head, while the write ahead of it was still filling its entry
+and answered only with its last beat. The reserved op now leaves the input
+stage only while no entry is filling.
+
+Urgent drain behind a busy bank
+-------------------------------
+
+The flush unit has one drain in flight for all banks. An ordinary drain's row
+reads took only data-macro edges that no read had reserved, and its lookups
+(the drain's and the closing clean) claimed a slot only after a cycle without
+a host command for the bank. With port B streaming reads into bank 2, a drain
+of bank 2 stayed in MOVE or in CLEAN for as long as the stream lasted, and an
+urgent drain of bank 5 (a write waiting for a set of two dirty ways) never
+started: nothing on ``fl_*`` for 1,500 cycles, and port A stopped once its
+entries were used.
+
+Each bank now counts the cycles during which it has a drain step pending (the
+drain's lookup, its row reads, the closing lookup). At seven the step goes
+ahead of host traffic: its lookup claims a slot, and no read is granted and no
+commit beat taken until its row reads are done. The bounds that follow are
+given in doc/interface.rst (Flush interface, fl_empty, Starvation guard).
+
+Short core reset
+----------------
+
+The ring node's write handshake is a toggle pair, ``write_request`` on
+``ring_clk`` and ``write_ack`` on ``clk``, each reset synchronously on its own
+clock. A core reset of 3 to 5 ``clk`` cycles could end before the next
+``ring_clk`` edge. The core side then left reset with ``write_ack`` at 0
+against a ``write_request`` still at 1, applied the held write again, and,
+when the ring edge cleared the request and the hold registers, saw another
+toggle and applied CONFIG = 0. CONFIG read 0x00000000 after the sweep, drains
+stopped (flush_enable 0), and a last INJECT could arm its bank again. The
+core side of the handshakes now stays in reset until the core reset, seen on
+the ring side, has come back through two flops on ``clk``
+(``u_ring.u_core_reset_return``).
+
+Write after a ring reset
+------------------------
+
+The node took its write drop decision from its copy of STATUS bit 0. A ring
+reset 0 to 3 ring cycles after the end of the sweep cleared the copy's
+handshake while the copy that showed the end of the sweep was on its way, so
+the node kept bit 0 set, and a CONFIG write in the fourth ring cycle after the
+ring reset was dropped (STATUS bit 12 set). The node now takes the core's idle
+state through a synchronizer of its own (``u_ring.u_core_idle_sync``), which
+only a core reset clears.
+
+Tests
+-----
+
+Each defect has a test in ``tb/kenai_wcu_tb.sv``, added to an existing run
+of the bench. On the RTL before the mend (f1b7dde, with the tests of
+8ce3c57) each failed; the first failure line of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - test, run
+     - first failure before the mend
+   * - answer order
+     - ``reserved_after_write``, ``+test=errors``
+     - ``port 0: ERROR answer of reserved op tag 1 (taken in cycle 86) came before the OKAY answer of write tag 163 taken in cycle 85``
+   * - urgent drain
+     - ``urgent_beside_busy_bank`` with ``empty_rise``, ``+test=flush``
+     - ``4-beat reads of bank 2: line 005003a not drained within 100 cycles of fl_req``, then ``no urgent drain of set 29 in bank 5 within 1500 cycles of the waiting write's answer``; the one-beat variant ``fl_empty still low 400 cycles after`` the last beat
+   * - short core reset
+     - ``short_reset_sweep`` and ``core_reset_ring_phase``, ``+test=core_reset``
+     - ``CONFIG after a 3-cycle core reset 0 clk half periods after a ring edge: register 5710 reads 00000000, expected 00000881``; INJECT variant ``read of line 0005b03 answers status 2, STATUS 0000001e``
+   * - write after a ring reset
+     - ``write_after_sweep_and_ring_reset``, ``+test=ring_reset``
+     - ``CONFIG write in the fourth ring cycle after a ring reset begun 0 ring cycles after the tag sweep (1.5 ns after the edge): register 5710 reads 00000881, expected 00000251``
+
+The core reset tests sweep pulses of 3 and 4 ``clk`` cycles over the phases
+of ``ring_clk`` and read CONFIG back afterwards. ``fl_empty`` under a read
+stream is held to the 16 cycles of the interface (fl_empty), and the mended
+RTL takes exactly 16.
+
+The drain guard's wait counter first let a mutant survive (its clear stuck
+at 0, so that the count saturates once and every later drain step goes ahead
+of host traffic at once). ``read_beside_drain`` in ``+test=flush`` now takes
+a lone one-beat read of each bank 2 cycles before to 10 after ``fl_req``
+rises, in a bank where an ordinary drain starts, and holds its first beat to
+cycle 9 (a drain step that has been pending under 7 cycles only takes lookup
+slots that the host leaves free, and a lost slot costs at most 2 cycles). The
+mutant gives cycle 11. With the tests of 7b7019a the mutants check caught 30
+of 30 drawn mutants and 20 of 20 in control logic, 3 set aside by the tool's
+rule.
+
+Layout of the mended RTL
+------------------------
+
+The mends add 607 cells after synthesis (76,699 with the macros, against
+76,092). The first layout run of the mended RTL (039fdb9, 8 threads, clean
+clone) reached the detailed route, where the machine was shut down, and
+its build folder was lost. Its clock tree stage ended at -1.39 ps setup
+at SS and hold +8.34 ps SS, +6.42 ps FF. A second run of the same flow
+inputs repeated every figure of it up to the global route, where the hold
+repair took setup from -5.63 to -92.30 ps (TNS -8,894):
+
+.. code-block:: text
+
+   after repair
+     slow max  wns    -5.63  tns     -16.08
+     slow min  wns   -30.18  tns    -486.91
+     fast min  wns   -34.25  tns   -2163.39
+   after hold repair
+     slow max  wns   -92.30  tns   -8893.77
+     slow min  wns    10.80  tns       0.00
+     fast min  wns     4.87  tns       0.00
+
+The worst path ran from ``u_port_b/beat_partial_q`` through the take logic
+of ``u_bank2`` and the request crossbar to ``u_port_a/beat_entry_onehot``,
+with three stages of 142 to 184 ps where a small cell drove a long
+rerouted net (``place12329`` BUFx3, ``u_req_xbar/_8377_`` OR5x2,
+``u_port_a/_27985_`` NOR2x1). Thirteen pins were over the 320 ps slew limit,
+the worst at 437 ps. The hold repair had brought hold from -34 ps at FF to
++4.9 ps with delay cells, and its placement legalization and incremental
+route moved the nets of their neighbours.
+
+The global route stage now runs design repair and setup repair once more
+after its hold repair, with buffer removal off so that the hold buffers
+stay (727e1c4). On the same database this gave:
+
+.. code-block:: text
+
+   after repair following hold
+     slow max  wns    -9.99  tns     -52.94
+     slow min  wns    10.48  tns       0.00
+     fast max  wns   240.59  tns       0.00
+     fast min  wns     4.87  tns       0.00
+
+and no pin over the slew limit. The pre-mend RTL's trial route x6 ended its
+global route at -12.44 ps, so the mends cost no setup slack at this stage.
