@@ -15,42 +15,48 @@ cells light, pins red).
 
 ## Release 1.2, in progress
 
-Release 1.2 gives the block spare cells and a metal-only ECO stage, and
-tries the clock spread once more. It is not built yet: main holds its flow,
-and no `make signoff` of it has ended; its candidate runs on 908b361. The
-figures below come from trial runs, not from a release build: the spares
-stage of a trial build with the inputs of 35f9c64, and the clock tree and
-global route runs of 20278e4's flow, on that placement (records in
-runs/eco-metal.rst, runs/clock-skew.rst, runs/drc-windows.rst and
-runs/index.rst; excerpts in runs/trial-1.2_excerpts.txt; the trial's
-placement with its spare clusters in orange in runs/trial-1.2_spares.png,
-no routed picture yet):
+Release 1.2 carries the mends of four defects at the ports, spare cells
+with a metal-only ECO stage, and a global route stage that repairs design
+rules and setup once more after its hold repair. Its RTL is that of commit
+ae40945 (runs/port-defects.rst). Its candidate is `make
+build/kenai_wcu/final.gds THREADS=8` in a clean clone with the flow inputs
+of 727e1c4 and an empty build folder, followed by `make signoff`. The
+release 1.1 figures below and in the target table are of the RTL before the
+mends.
 
+- Port mends: a reserved op answers only after the write ahead of it has
+  filled its entry; a drain step that has been pending for 7 cycles goes
+  ahead of host lookups, reads and beats, so that an urgent drain depends
+  only on the back end; the ring node's core side stays in reset until a
+  core reset has come back from the ring side; the write drop rule reads the
+  core's idle state through a synchronizer that a ring reset leaves alone.
+  Each has a test that fails on the RTL before the mend. The mends add 607
+  cells (76,699 after synthesis). In the CI rehearsal on 6adeb92 the bench,
+  coverage and mutants checks pass: 30 of 30 drawn mutants and 20 of 20 in
+  control logic caught, 3 set aside by the tool's rule and 1 judged
+  equivalent.
+- Global route: on the mended RTL the hold repair's delay cells and their
+  rerouted nets took setup from -5.6 to -92.3 ps at SS and left 13 pins over
+  the slew limit. Design and setup repair after it, keeping the hold
+  buffers, gave -10.0 ps with hold +10.5 ps at SS and +4.9 ps at FF, and no
+  pin over the limit (runs/port-defects.rst).
 - Spare cells (`flow/spares.txt`, `make spares` between placement and the
   clock tree): 62 clusters of 12 cells (two inverters, two buffers, two
   NAND2, a NOR2, an AO21, an OA21, an XOR2 and two of the design's scan
-  flops, with two tie-low cells), 744 spare cells, 0.88% of the cells. Every
-  register and output port driver lies within 23.5 um of a cluster's centre
-  on the trial placement (`make check-spares`, bar 25 um). The spare flops
-  are sinks of the `clk` tree, each cluster's pair on a buffer of its own
-  hung like a clock gate; they stay out of the scan chains. Where each
-  cluster lies is tabled in doc/integration.rst (Spare cells and
+  flops, with two tie-low cells), 744 spare cells, 0.88% of the cells. The
+  spare flops are sinks of the `clk` tree, each cluster's pair on a buffer
+  of its own hung like a clock gate; they stay out of the scan chains. Where
+  each cluster lies is tabled in doc/integration.rst (Spare cells and
   metal-only fixes).
 - Metal-only ECO stage (`make eco-metal`, `signoff/kenai_wcu_eco.toml`):
-  its change and cell-compare steps tried on the trial's global-route
-  database (f83df66); not yet run on a routed database.
-- Clock tree: the spare cells' placement made the tree builder put a third
-  delay buffer on its root chain, and the spread at the tree stage rose to
-  145.7 ps; twelve sinks a tap in the gate hanging brought it to 87.6 ps
-  (70.3 in release 1.1). The register tree's nets above its leaves route on
-  a double-width, double-spacing rule; fixing their layers to M5 and M6
-  made every global route an hour longer and was dropped.
+  its change and cell-compare steps were tried on a trial's global-route
+  database of the RTL before the mends (f83df66), with the change file
+  `runs/eco-metal/rehearsal.eco`; not run on a routed database.
 - The port slew check reads the sign-off run's netlist and extraction at
   each corner, and `make signoff` runs it after the sign-off run, with the
   other final-database checks beside the sign-off run.
 - `make drc-seeds` runs the DRC deck on further draws of the die's windows
-  and `scripts/drc_windows` tables their union; not yet run on a routed
-  layout.
+  and `scripts/drc_windows` tables their union; not run on a routed layout.
 
 ## Release 1.1
 
@@ -189,7 +195,7 @@ three fit the machine side by side.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
 | `make spares` | the spare cell clusters of `flow/spares.txt`, fixed, after placement and before the clock tree |
-| `make cts`, `grt`, `route` | clock tree with repair, global route with design, setup and hold repair, detailed route |
+| `make cts`, `grt`, `route` | clock tree with repair, global route with design, setup and hold repair and then design and setup repair again, detailed route |
 | `make eco`, `eco-route`, `eco-swap`, `eco-slew`, `eco-hold` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again, then hold at both corners on the extracted wires with only the changed nets routed again |
 | `make eco-fix` | a trial stage outside the chain: design rules and hold again on the routing ECO's extracted wires, with the changed nets and their neighbours routed again; it made slew worse (runs/release.rst) |
 | `make final`, `gds` | fill and decap, and the GDS stream |
@@ -273,16 +279,17 @@ starts it again with that cell's surroundings cleared; in the release 1.1
 run the routing ECO's second attempt routed to 0 markers, and the slew
 splits and the hold ECO routed in one.
 
-`signoff/pending` holds one row, the project's own clock skew target.
+`signoff/pending` holds two rows, the project's own clock skew target and
+the specification's throughput goal.
 Open, and weaknesses, with their causes:
 
-- Release 1.2 is not built. Its candidate, `make signoff THREADS=8` on
-  908b361 in a clean clone, started at the end of this work; none of its
-  figures exist yet. Until it ends, the metal-only ECO stage
-  (`make eco-metal`), the port slew check on the sign-off run's files, and
-  `make check-spares` on a final database have not run, and the DRC deck
-  has read only the default 100 of the die's 496 windows
-  (runs/drc-windows.rst).
+- Release 1.2 is not signed off. Its candidate on the flow inputs of
+  727e1c4 had routed and was in its slew splits when this was written, with
+  setup +13.7 ps at SS and hold +6.0 ps at FF after the second threshold
+  swap; no sign-off run of it has ended. Until one does, the mended RTL has
+  no signed-off layout, and the port slew check, `make check-spares` and the
+  clock spread have not run on a final database of it. The DRC deck has read
+  only the default 100 of the die's 496 windows (runs/drc-windows.rst).
 - Spare flops: all 124 are on `clk`; a fix in the `ring_clk` domain has
   no spare flop on its clock. At the clock tree stage of the trial the spare
   flops of four channel clusters came 52 to 56 ps after the register mean,
@@ -332,9 +339,29 @@ Open, and weaknesses, with their causes:
   written into its bank, about 2b + 11 cycles for b beats, so five entries a
   port can't carry short writes at one beat a cycle. The miss stands in
   `signoff/pending` under the goal `bench_one_beat_writes_per_cycle`.
+- Tests of the port mends (runs/port-defects.rst): `reserved_after_write`
+  also fails when write beats are taken over more than 4 cycles, which the
+  interface allows, and that set-up check alone catches the mutant
+  `loaded_sel` stuck at 1 in port B, which only costs time (a full beat goes
+  through a read-modify-write); no test from the interface catches it. The
+  urgent-drain test's bound of 64 cycles is not derived from the interface
+  (the RTL takes 31). `fl_empty` rises exactly at the interface's bound of 16
+  cycles under a read stream, with no margin. The interface does not say when,
+  after `fl_req` rises, a bank is asked for a drain, so the test of the drain
+  guard sweeps the read's offset instead.
+- Read latency (interface, Read latency): the definition of no conflict asks
+  that the bank has taken the header of every earlier write, which is not seen
+  at the pins, and the 22 cycles after a write's answer are a bound that the
+  design meets in the cases tested, not one proved to be the least.
+- The metal-only ECO's rehearsal change file (`runs/eco-metal/rehearsal.eco`,
+  written by `runs/eco-metal/pick.tcl`) names nets of the netlist before the
+  port mends and runs on the trial database of commit f83df66 only. It is
+  outside the build and CI, and no metal-only change has been picked or
+  run on the layout of the mended RTL.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
 - CI took 17.3 minutes in a rehearsal on a clean clone of f49c759 with an
-  empty HOME, alone on the machine, and 14.1 minutes on d76521a beside the
-  release 1.1 run's global route.
+  empty HOME, alone on the machine, 14.1 minutes on d76521a beside the
+  release 1.1 run's global route, and 38.6 minutes on 6adeb92 beside the
+  release 1.2 candidate's ECO detailed route on 14 threads.
 
