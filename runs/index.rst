@@ -634,3 +634,14 @@ that trial and of the clock tree and global route runs x6. The release 1.1 attem
      - 76,699
      -
      - `port-defects.rst <port-defects.rst>`_
+   * - release 1.2 candidate, mended RTL (r16)
+     - 727e1c4 flow inputs (RTL of ae40945)
+     - ``make build/kenai_wcu/final.gds THREADS=8`` in a clean clone; slew splits routed in the fourth attempt, hold ECO, final stage and sign-off run not ended when the work was handed in
+     - +13.68 (extracted, after the second threshold swap)
+     - 0
+     - +14.2 (SS), +6.0 (FF)
+     - 0
+     - 63 after the first detailed route
+     - 76,699
+     -
+     - `port-defects.rst <port-defects.rst>`_

@@ -147,3 +147,47 @@ stay (727e1c4). On the same database this gave:
 
 and no pin over the slew limit. The pre-mend RTL's trial route x6 ended its
 global route at -12.44 ps, so the mends cost no setup slack at this stage.
+
+The candidate of release 1.2 (flow inputs of 727e1c4, 8 threads, 14 for
+the detailed route and the ECO routes) went on from that global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS / FF (ps)
+     - notes
+   * - detailed route, extracted
+     - -26.81
+     - +3.47 / -6.00
+     - 63 markers after the last iteration, 42 minutes
+   * - threshold swap
+     - +13.53
+     - +3.47 / -7.48
+     - 569 cells LVT to SLVT
+   * - routing ECO, extracted
+     - -14.43
+     - +14.21 / +5.99
+     - 61 port buffers, 839 cells added or resized; detailed route in the fourth attempt
+   * - second threshold swap
+     - +13.68
+     - +14.21 / +5.99
+     - 104 cells; 36 pins left over the slew limit after 9 driver swaps
+   * - slew splits
+     -
+     -
+     - 16 nets split; detailed route in the fourth attempt
+
+The ECO routes lost most of the time. In the routing ECO and again in the
+slew splits, each of the first three attempts of the detailed route stopped
+on a pin without access (DRT-1231), each time on another flop of the port
+entry arrays or the flush unit's data register (for example
+``u_port_a/g_entry[3].g_beat[3].data[0]/D``,
+``u_port_b/g_entry[0].g_beat[3].data[94]/D``,
+``u_flush/fl_data[113]/SE``). Clearing the surroundings of the cells named
+so far did not reach the next one, so the fourth attempt routed every signal
+net again from its guide, about 35 minutes each time. Release 1.1 needed one
+retry of the routing ECO and none later. The hold ECO, the final stage, the
+GDS and the sign-off run of this candidate had not run when the work was
+handed in, so the mended RTL has no signed-off layout yet.
