@@ -12,7 +12,9 @@ area. The routed layout picture of the signed-off release is ``runs/final.png``
 density of the same run. ``runs/trial-1.2_spares.png`` is the release 1.2
 trial's placement with its spare clusters in orange (spares stage, inputs of
 35f9c64), and ``runs/trial-1.2_excerpts.txt`` holds short report excerpts of
-that trial and of the clock tree and global route runs x6. The release 1.1 attempt has its pictures in
+that trial and of the clock tree and global route runs x6.
+``runs/candidate-1.2_final.png`` is the final database of the release 1.2
+candidate of the mended RTL (r16), not signed off. The release 1.1 attempt has its pictures in
 ``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png``.
 
 .. list-table::
@@ -636,10 +638,10 @@ that trial and of the clock tree and global route runs x6. The release 1.1 attem
      - `port-defects.rst <port-defects.rst>`_
    * - release 1.2 candidate, mended RTL (r16)
      - 727e1c4 flow inputs (RTL of ae40945)
-     - ``make build/kenai_wcu/final.gds THREADS=8`` in a clean clone; slew splits routed in the fourth attempt, hold ECO, final stage and sign-off run not ended when the work was handed in
-     - +13.68 (extracted, after the second threshold swap)
+     - ``make build/kenai_wcu/final.gds THREADS=8`` in a clean clone, to the GDS in 5 hours 42 minutes; own floorplan, threshold and spare checks on the final database; no sign-off run
+     - +13.39 (flow's extraction, after the hold ECO)
      - 0
-     - +14.2 (SS), +6.0 (FF)
+     - +13.6 (SS), +8.8 (FF)
      - 0
      - 63 after the first detailed route
      - 76,699

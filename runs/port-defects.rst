@@ -174,10 +174,14 @@ the detailed route and the ECO routes) went on from that global route:
      - +13.68
      - +14.21 / +5.99
      - 104 cells; 36 pins left over the slew limit after 9 driver swaps
-   * - slew splits
-     -
-     -
+   * - slew splits, extracted
+     - +13.35
+     - +13.64 / +6.18
      - 16 nets split; detailed route in the fourth attempt
+   * - hold ECO, extracted
+     - +13.39
+     - +13.60 / +8.79
+     - 90 cells, 180 nets routed again in the first attempt, 0 markers
 
 The ECO routes lost most of the time. In the routing ECO and again in the
 slew splits, each of the first three attempts of the detailed route stopped
@@ -188,6 +192,15 @@ entry arrays or the flush unit's data register (for example
 ``u_flush/fl_data[113]/SE``). Clearing the surroundings of the cells named
 so far did not reach the next one, so the fourth attempt routed every signal
 net again from its guide, about 35 minutes each time. Release 1.1 needed one
-retry of the routing ECO and none later. The hold ECO, the final stage, the
-GDS and the sign-off run of this candidate had not run when the work was
-handed in, so the mended RTL has no signed-off layout yet.
+retry of the routing ECO and none later.
+
+The final stage and the GDS ended 5 hours 42 minutes after the start (61%
+utilization with fill and decap, 94,248 cells). On the final database
+``check-floorplan-final``, ``check-vt-final`` (0.87% SLVT) and
+``check-spares`` (the farthest register or port driver 23.5 um from a
+cluster's centre) pass. The picture is ``candidate-1.2_final.png``, spare
+clusters in orange. The views, the whole sign-off run, the port slew check,
+the clock spread and the scan and four-state checks on the final netlist were
+not run, so the mended RTL has no signed-off layout yet. The figures above
+are the flow's own extraction, which equalled sign-off's to 0.01 ps in
+release 1.1.

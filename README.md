@@ -20,9 +20,9 @@ with a metal-only ECO stage, and a global route stage that repairs design
 rules and setup once more after its hold repair. Its RTL is that of commit
 ae40945 (runs/port-defects.rst). Its candidate is `make
 build/kenai_wcu/final.gds THREADS=8` in a clean clone with the flow inputs
-of 727e1c4 and an empty build folder, followed by `make signoff`. The
-release 1.1 figures below and in the target table are of the RTL before the
-mends.
+of 727e1c4 and an empty build folder. It reached the GDS, and its
+`make signoff` has not run (Status). The release 1.1 figures below and in
+the target table are of the RTL before the mends.
 
 - Port mends: a reserved op answers only after the write ahead of it has
   filled its entry; a drain step that has been pending for 7 cycles goes
@@ -284,12 +284,21 @@ the specification's throughput goal.
 Open, and weaknesses, with their causes:
 
 - Release 1.2 is not signed off. Its candidate on the flow inputs of
-  727e1c4 had routed and was in its slew splits when this was written, with
-  setup +13.7 ps at SS and hold +6.0 ps at FF after the second threshold
-  swap; no sign-off run of it has ended. Until one does, the mended RTL has
-  no signed-off layout, and the port slew check, `make check-spares` and the
-  clock spread have not run on a final database of it. The DRC deck has read
-  only the default 100 of the die's 496 windows (runs/drc-windows.rst).
+  727e1c4 (RTL of ae40945) ran to the GDS: setup +13.4 ps at SS, hold
+  +13.6 ps at SS and +8.8 ps at FF on the flow's own extraction after the
+  hold ECO, 0 router markers, 61% utilization (runs/port-defects.rst,
+  picture `runs/candidate-1.2_final.png`). The floorplan, threshold and
+  spare checks pass on its final database. No sign-off run of it was made,
+  so the mended RTL has no signed-off layout, and the port slew check, the
+  clock spread, and the scan and four-state checks on its final netlist have
+  not run. The DRC deck has read only the default 100 of the die's 496
+  windows (runs/drc-windows.rst).
+- ECO routes of the candidate: in the routing ECO and in the slew splits the
+  detailed route stopped on a pin without access (DRT-1231) in each of the
+  first three attempts, each time on another flop of the port entry arrays or
+  the flush unit, so the fourth attempt routed every signal net again (about
+  35 minutes each). Clearing only the named cell's surroundings does not
+  reach the next pin.
 - Spare flops: all 124 are on `clk`; a fix in the `ring_clk` domain has
   no spare flop on its clock. At the clock tree stage of the trial the spare
   flops of four channel clusters came 52 to 56 ps after the register mean,
