@@ -14,7 +14,10 @@ trial's placement with its spare clusters in orange (spares stage, inputs of
 35f9c64), and ``runs/trial-1.2_excerpts.txt`` holds short report excerpts of
 that trial and of the clock tree and global route runs x6.
 ``runs/candidate-1.2_final.png`` is the final database of the release 1.2
-candidate of the mended RTL (r16), not signed off. The release 1.1 attempt has its pictures in
+candidate of the mended RTL (r16), not signed off, with its global-route
+guide density in ``runs/candidate-1.2_congestion.png`` and short report
+excerpts of every stage and of its own checks in
+``runs/candidate-1.2_excerpts.txt``. The release 1.1 attempt has its pictures in
 ``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png``.
 
 .. list-table::

@@ -199,7 +199,8 @@ utilization with fill and decap, 94,248 cells). On the final database
 ``check-floorplan-final``, ``check-vt-final`` (0.87% SLVT) and
 ``check-spares`` (the farthest register or port driver 23.5 um from a
 cluster's centre) pass. The picture is ``candidate-1.2_final.png``, spare
-clusters in orange. The views, the whole sign-off run, the port slew check,
+clusters in orange, and ``candidate-1.2_excerpts.txt`` holds the stage
+reports' lines behind the table above. The views, the whole sign-off run, the port slew check,
 the clock spread and the scan and four-state checks on the final netlist were
 not run, so the mended RTL has no signed-off layout yet. The figures above
 are the flow's own extraction, which equalled sign-off's to 0.01 ps in

@@ -287,7 +287,8 @@ Open, and weaknesses, with their causes:
   727e1c4 (RTL of ae40945) ran to the GDS: setup +13.4 ps at SS, hold
   +13.6 ps at SS and +8.8 ps at FF on the flow's own extraction after the
   hold ECO, 0 router markers, 61% utilization (runs/port-defects.rst,
-  picture `runs/candidate-1.2_final.png`). The floorplan, threshold and
+  picture `runs/candidate-1.2_final.png`, excerpts
+  `runs/candidate-1.2_excerpts.txt`). The floorplan, threshold and
   spare checks pass on its final database. No sign-off run of it was made,
   so the mended RTL has no signed-off layout, and the port slew check, the
   clock spread, and the scan and four-state checks on its final netlist have
