@@ -178,8 +178,10 @@ module wcu_bank #(
     reg          done_pending;
 
     // drain guard
-    // a drain step that has waited seven cycles goes ahead of host lookups, reads and beats, so a drain in flight
-    // ends in bounded time and an urgent drain of another bank never waits on this bank's host traffic
+    // a drain step that has waited seven cycles goes ahead of host lookups and reads, so a drain in flight ends in
+    // bounded time and an urgent drain of another bank never waits on this bank's host traffic. Commit beats still go
+    // ahead of drain row reads: a commit has at most four beats and the next one needs a new header, so the rows
+    // find free data macro cycles between commits
     reg  [2:0]   drain_wait;
     wire         drain_due = &drain_wait;
 
@@ -340,7 +342,7 @@ module wcu_bank #(
     wire station_read = stn_valid & ~stn_write;
     wire slot_free = ~rmw_pending & ~reserved[2];
     wire next_free = ~reserved[3] & ~station_read;
-    wire take = commit_taking & head_valid & slot_free & (~head_partial | next_free) & ~(drain_due & drain_active);
+    wire take = commit_taking & head_valid & slot_free & (~head_partial | next_free);
     wire drain_read = drain_active & slot_free & ~take;
 
     assign take_a = take & ~commit_port;

@@ -176,9 +176,11 @@ module wcu_ring (
         end
     end
 
+    // a copy is taken only with the ring side out of reset: a reset of either domain stops a copy in flight, and
+    // the core sends it again once both sides are out of reset
     wcu_clock_gate u_mirror_gate (
         .clk       (ring_clk),
-        .enable    (mirror_load | ~rst_core_on_ring_n),
+        .enable    ((mirror_load & ring_side_n) | ~rst_core_on_ring_n),
         .scan_en   (scan_en),
         .gated_clk (mirror_clk)
     );
@@ -285,9 +287,10 @@ module wcu_ring (
         end
     end
 
+    // a write is captured only with the core side out of reset, like its apply flag
     wcu_clock_gate u_write_capture_gate (
         .clk       (clk),
-        .enable    (write_arrival),
+        .enable    (write_arrival & core_side_n),
         .scan_en   (scan_en),
         .gated_clk (write_capture_clk)
     );
@@ -415,15 +418,17 @@ module wcu_ring (
         end
     end
 
+    // the hold registers follow the core reset only and stand still while the core side is held in reset, so a
+    // ring reset never changes them under a copy that the ring side may still take
     wcu_clock_gate u_mirror_hold_gate (
         .clk       (clk),
-        .enable    (mirror_send | ~core_side_n),
+        .enable    ((mirror_send & core_side_n) | ~rst_core_n),
         .scan_en   (scan_en),
         .gated_clk (mirror_hold_clk)
     );
 
     always @(posedge mirror_hold_clk) begin
-        if (!core_side_n) begin
+        if (!rst_core_n) begin
             mirror_hold_status <= STATUS_RESET;
             mirror_hold_config <= CONFIG_RESET;
         end else begin
