@@ -37,15 +37,20 @@ tee -append -file $report "global_route -congestion_iterations 30 -allow_congest
 # 20 minutes
 estimate_parasitics -global_routing
 report_slack "after global route"
-set overflow ""
-set handle [open $report]
-foreach line [split [read $handle] \n] {
-    regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow
+
+proc route_overflow {report} {
+    set overflow ""
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow
+    }
+    close $handle
+    if {$overflow eq ""} {
+        error "no overflow total in $report"
+    }
+    return $overflow
 }
-close $handle
-if {$overflow eq ""} {
-    error "no overflow total in $report"
-}
+set overflow [route_overflow $report]
 note "global route overflow $overflow"
 foreach command {
     {report_clock_skew -setup -scenes slow}
@@ -77,13 +82,13 @@ if {$overflow == 0} {
     repair_design -max_utilization [expr {int($max_utilization * 100)}]
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization [expr {int($max_utilization * 100)}]
     repair_design -slew_margin 20 -cap_margin 20 -max_utilization [expr {int($max_utilization * 100)}]
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     report_slack "after repair"
     write_db $build/grt_before_hold.odb
@@ -96,7 +101,7 @@ if {$overflow == 0} {
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization [expr {int($max_utilization * 100)}]
         global_route -start_incremental
         detailed_placement
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
         report_slack "after hold repair"
         tee -append -file $report {report_check_types -max_slew -violators}
@@ -110,12 +115,27 @@ if {$overflow == 0} {
             -max_utilization [expr {int($max_utilization * 100)}]
         global_route -start_incremental
         detailed_placement
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
         report_slack "after repair following hold"
     } else {
         note "hold below $hold_floor ps, not repaired at global route"
     }
+
+    # full route once more for the guides
+    # the incremental routes above reroute only the changed nets and can leave overflow that they cannot remove
+    # (GRT-0116 after the first design repair on the RTL of 53e8869), so the nets are routed again with congestion
+    # iterations and the stage fails on any overflow left
+    set final_report $build/reports/grt_final.rpt
+    file delete $final_report
+    tee -file $final_report "global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/grt_final_congestion.rpt -verbose"
+    estimate_parasitics -global_routing
+    report_slack "after the final global route"
+    set overflow [route_overflow $final_report]
+    note "final global route overflow $overflow"
+}
+if {$overflow != 0} {
+    error "global route ends with overflow $overflow"
 }
 foreach inst $clock_cells {
     $inst setPlacementStatus PLACED
