@@ -2305,6 +2305,107 @@ module kenai_wcu_tb;
     end
   endtask
 
+  // A ring reset asserted 0.35 to 29.75 ns after the ring edge at which the
+  // node takes a CONFIG write, across the copy that the core sends back.
+  // The first value has flush_enable clear, so a dirty line shows whether
+  // the core applied the write or lost it to the reset.
+  task automatic ring_reset_after_config_write();
+    logic [31:0] kept = 32'h0000_0e20;
+    logic [31:0] written = 32'h0000_0f91;
+    host_req dirty = null;
+    int tag = 200;
+    int cases = 0;
+    int bad[2] = '{0, 0};
+    int applied = 0;
+    fl_req = 1'b1;
+    fl_ready_force = 1;
+    for (int order = 0; order < 2; order++) begin
+      for (int i = 0; i < 43; i++) begin
+        real delay = 0.35 + 0.7 * real'(i);
+        string what = $sformatf("ring reset %0.2f ns after the node took CONFIG %08h over %08h, %s read first",
+                                delay, written, kept, order == 0 ? "STATUS" : "CONFIG");
+        string problem = "";
+        ring_msg write;
+        ring_msg status;
+        ring_msg first;
+        ring_msg reads[$];
+        longint rise;
+        logic [31:0] held;
+        bit seen_written = 0;
+
+        // first value settled, line held dirty by it
+        ring_write(REG_CONFIG, kept);
+        ring_wait(6);
+        ring_expect(REG_CONFIG, '1, kept, {what, ", before the write"});
+        if (dirty == null || model.drains_after(dirty.addr, dirty.t_data) > 0) begin
+          dirty = write_line(0, line_addr(tag++, 4, 5), 1);
+          wait_done(dirty, 200, {what, ", write of the dirty line"});
+        end
+
+        // write, then the reset for two ring cycles
+        write = make_ring(1'b1, REG_CONFIG, written);
+        ring_q.push_back(write);
+        wait (write.sent);
+        #(delay);
+        ring_rst_n = 1'b0;
+        #(20.0);
+        ring_rst_n = 1'b1;
+        rise = ring_cycle;
+
+        // two reads in ring cycles r + 4 and r + 5, then CONFIG up to r + 17
+        ring_wait(4);
+        for (int k = 0; k < 14; k++) begin
+          ring_msg m = make_ring(1'b0, k == order ? REG_STATUS : REG_CONFIG, 32'(random_word()));
+          if (k == order) status = m;
+          else reads.push_back(m);
+          if (k == 0) first = m;
+          ring_q.push_back(m);
+        end
+        for (int k = 0; k < 40 && !reads[reads.size() - 1].returned; k++) ring_wait(1);
+
+        // the core holds the written value exactly when the line was drained
+        held = model.drains_after(dirty.addr, dirty.t_data) > 0 ? written : kept;
+        if (held == written) applied++;
+
+        if (!first.sent || first.at != rise + 5)
+          problem = $sformatf("first read sent=%0d at ring edge %0d after the rise, planned 5", first.sent, first.at - rise);
+        else if (!status.returned || status.lost)
+          problem = "STATUS read did not come back";
+        else if (status.rdata !== 32'h0)
+          problem = $sformatf("STATUS reads %08h in ring cycle r+%0d, expected 00000000", status.rdata,
+                              status.at - rise - 1);
+        foreach (reads[k]) begin
+          int at = int'(reads[k].at - rise - 1);
+          if (problem != "") break;
+          if (!reads[k].returned || reads[k].lost)
+            problem = $sformatf("CONFIG read %0d did not come back", k);
+          else if (reads[k].rdata !== kept && reads[k].rdata !== written)
+            problem = $sformatf("CONFIG reads %08h in ring cycle r+%0d, expected %08h or %08h", reads[k].rdata, at,
+                                kept, written);
+          else if (reads[k].rdata === kept && seen_written)
+            problem = $sformatf("CONFIG reads %08h in ring cycle r+%0d, after %08h", kept, at, written);
+          else if (at >= COPY_BOUND && reads[k].rdata !== held)
+            problem = $sformatf("CONFIG reads %08h in ring cycle r+%0d, but the core holds %08h", reads[k].rdata, at,
+                                held);
+          if (reads[k].rdata === written) seen_written = 1;
+        end
+        cases++;
+        if (problem != "") begin
+          bad[order]++;
+          if (bad[order] <= 3) fail({what, ": ", problem});
+        end
+      end
+    end
+    if (bad[0] + bad[1] > 0)
+      fail($sformatf("%0d of %0d ring resets after a CONFIG write read a wrong copy, %0d with STATUS read first and %0d with CONFIG first",
+                     bad[0] + bad[1], cases, bad[0], bad[1]));
+    $display("ring reset after a CONFIG write: %0d cases, the core applied the write in %0d", cases, applied);
+
+    ring_write(REG_CONFIG, CONFIG_RESET);
+    ring_wait(10);
+    fl_ready_force = -1;
+  endtask
+
   task automatic test_ring_reset();
     logic [25:0] pool[$];
     logic [31:0] value;
@@ -2377,6 +2478,9 @@ module kenai_wcu_tb;
     ring_wait(16);
     ring_write(REG_CONFIG, CONFIG_RESET);
     ring_wait(10);
+
+    // ring reset during the copy of a CONFIG write
+    ring_reset_after_config_write();
 
     random_traffic(0, 40, pool, 40, 0);
     random_traffic(1, 40, pool, 40, 0);
@@ -2616,12 +2720,198 @@ module kenai_wcu_tb;
     step(20);
   endtask
 
+  localparam int STREAM_LEAD = 40;
+
+  // Line D is the only dirty line and target is present and clean. Port A
+  // writes one beat of target in cycle 0 and then target again, and span is
+  // the time between their answers. With busy set, port B streams 4-beat
+  // reads into the bank from lead cycles before cycle 0 until a read after
+  // the second answer, and fl_req rises in the given cycle, so that an
+  // ordinary drain of D runs beside the commit. The task returns once the
+  // drain of target has begun, or nothing is left to drain.
+  task automatic guard_drain_case(int bank, logic [25:0] target, logic [25:0] drained, logic [15:0] mask, bit busy,
+                                  int lead, int offset, output longint span, output string problem);
+    logic [25:0] stream_lines[2];
+    host_req dirty;
+    host_req first;
+    host_req second;
+    longint zero;
+    longint rise = -1;
+    bit streamed_at_zero = 0;
+    bit stream_after = 0;
+    span = -1;
+    problem = "";
+    stream_lines[0] = line_addr(88, 24, bank);
+    stream_lines[1] = line_addr(89, 25, bank);
+
+    // D with four full beats, written into the bank
+    fl_req = 1'b0;
+    dirty = write_line(1, drained, 4);
+    wait_done(dirty, 200, "write of the line to drain");
+    step(12);
+
+    zero = cycle + lead + 2;
+    if (busy) begin
+      streaming = 1;
+      fork
+        for (int n = 0; streaming; ) begin
+          while (req_q[1].size() < 2) begin
+            void'(read_line(1, stream_lines[n % 2], 4));
+            n++;
+          end
+          step(1);
+        end
+      join_none
+    end
+    first = make_req(0, OP_WRITE, target, 1);
+    first.mask[0] = mask;
+    first.not_before = zero - 1;
+    second = make_req(0, OP_WRITE, target, 1);
+    issue(first);
+    issue(second);
+
+    while (cycle < zero + 400) begin
+      if (busy && cycle == zero + offset - 1) begin
+        fl_req = 1'b1;
+        rise = zero + offset;
+      end
+      if (cycle == zero && cycle - last_accept[1] <= 8) streamed_at_zero = 1;
+      if (streaming && second.done && last_accept[1] > second.t_done) begin
+        streaming = 0;
+        stream_after = 1;
+        req_q[1].delete();
+      end
+      if (second.done && (!busy || (stream_after && rise >= 0 && model.drains_after(drained, rise) > 0)))
+        break;
+      step(1);
+    end
+    streaming = 0;
+    req_q[1].delete();
+
+    if (!second.done)
+      problem = "second write not answered within 400 cycles";
+    else if (first.t_req != zero)
+      problem = $sformatf("first write taken in cycle %0d, planned 0", first.t_req - zero);
+    else if (busy && !streamed_at_zero)
+      problem = "read stream took no read in the 8 cycles before cycle 0";
+    else if (busy && !stream_after)
+      problem = "read stream took no read after the second write was answered";
+    else if (busy && (rise < 0 || model.drains_after(drained, rise) == 0))
+      problem = $sformatf("line %07h not drained within 400 cycles", drained);
+    else
+      span = second.t_done - first.t_done;
+
+    // The next case writes its D at once, beside the drain of this target.
+    // Without the stream D is still dirty, so everything is drained first.
+    fl_req = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      if (busy && fl_valid && fl_addr == target) break;
+      if (fl_empty && hosts_idle() && flush_beat == 0) break;
+      step(1);
+    end
+    if (!(busy && fl_valid && fl_addr == target) && !fl_empty)
+      fail($sformatf("bank %0d: line %07h not drained after a write beside a drain", bank, target));
+    fl_req = 1'b0;
+  endtask
+
+  // The bound of a read stream alone holds beside an ordinary drain, because
+  // commit beats go ahead of the drain's row reads. Banks 0 and 7, both
+  // masks, and fl_req from 30 cycles before to 40 after the first write.
+  // The stream starts 40 to 43 cycles ahead, a different phase of its
+  // 4-cycle reads for each bank and mask, because the cases in which a
+  // drain can hold a beat back shift with that phase. Partial beats at 40
+  // cycles meet the bound exactly.
+  // Each D is a new line in one of sets 20 to 22, and the drained D of one
+  // case is the target of the next, since the model's work on a line grows
+  // with the number of its writes.
+  task automatic guard_beside_drain(int limit, ref int tag);
+    int banks[2] = '{0, 7};
+    logic [15:0] masks[2] = '{16'hffff, 16'h0ff0};
+    int cases = 0;
+    int bad = 0;
+    int least = 1000;
+    int most = -1;
+    fl_req = 1'b0;
+    fl_ready_force = 1;
+    ring_write(REG_CONFIG, (32'(limit) << 8) | 32'h81);
+    ring_wait(10);
+
+    // one limit takes about 35000 cycles
+    cycle_limit = cycle + 80000;
+    foreach (banks[b]) begin
+      int bank = banks[b];
+      logic [25:0] target = line_addr(tag++, 20, bank);
+      int set = 21;
+
+      // resident clean lines
+      void'(write_line(0, target, 4));
+      void'(write_line(0, line_addr(88, 24, bank), 4));
+      void'(write_line(1, line_addr(89, 25, bank), 4));
+      wait_idle(500);
+      drain_all(4000);
+      fl_req = 1'b0;
+
+      foreach (masks[m]) begin
+        int lead = STREAM_LEAD + 2 * b + 1 - m;
+        int held = 0;
+        longint quiet;
+        string problem;
+        logic [25:0] drained = line_addr(tag++, set, bank);
+        set = set == 22 ? 20 : set + 1;
+        guard_drain_case(bank, target, drained, masks[m], 1'b0, lead, 0, quiet, problem);
+        target = drained;
+        if (problem != "") begin
+          fail($sformatf("bank %0d, beat_limit %0d, mask %04h, no stream: %s", bank, limit, masks[m], problem));
+          continue;
+        end
+        for (int offset = -30; offset <= 40; offset++) begin
+          string what = $sformatf("bank %0d, beat_limit %0d, mask %04h, stream %0d cycles ahead, fl_req %0d cycles from the first write",
+                                  bank, limit, masks[m], lead, offset);
+          longint busy;
+          int extra;
+          drained = line_addr(tag++, set, bank);
+          set = set == 22 ? 20 : set + 1;
+          guard_drain_case(bank, target, drained, masks[m], 1'b1, lead, offset, busy, problem);
+          target = drained;
+          cases++;
+          if (problem != "") begin
+            bad++;
+            if (bad <= 2) fail({what, ": ", problem});
+            continue;
+          end
+          extra = int'(busy - quiet);
+          if (extra > limit + 6) begin
+            bad++;
+            if (bad <= 2)
+              fail($sformatf("%s: a read stream beside the drain of line %07h delays a one-beat commit by %0d cycles, bound %0d",
+                             what, drained, extra, limit + 6));
+          end
+          if (extra >= limit) held++;
+          if (extra < least) least = extra;
+          if (extra > most) most = extra;
+        end
+        if (held == 0)
+          fail($sformatf("bank %0d, beat_limit %0d, mask %04h: the read stream never held the beat for the limit",
+                         bank, limit, masks[m]));
+      end
+      wait_idle(300);
+      drain_all(1000);
+      fl_req = 1'b0;
+    end
+    if (bad > 0)
+      fail($sformatf("beat_limit %0d: %0d of %0d writes beside a drain failed", limit, bad, cases));
+    $display("beat_limit %0d beside an ordinary drain: a read stream delays a one-beat commit by %0d to %0d cycles in %0d cases, bound %0d",
+             limit, least, most, cases, limit + 6);
+    fl_ready_force = -1;
+  endtask
+
   // The extra time that the stream gives the first write is the wait of its
   // beat, plus one cycle by which a read station can delay the header's
   // lookup. A read stream holds the beat at least beat_limit cycles, and the
   // guard lets it in at most five cycles after that.
   task automatic guard_bound();
     int limits[3] = '{8, 1, 15};
+    int tag = 1000;
     fl_req = 1'b0;
     for (int bank = 0; bank < 8; bank++) begin
       void'(write_line(0, line_addr(80, 1, bank), 4));
@@ -2654,6 +2944,9 @@ module kenai_wcu_tb;
       $display("beat_limit %0d: a read stream delays a one-beat commit by %0d to %0d cycles", limit, least, most);
       $display("FIGURE guard_delay_limit%0d %0d", limit, most);
     end
+
+    // the same bound with an ordinary drain beside the stream
+    foreach (limits[i]) guard_beside_drain(limits[i], tag);
     ring_write(REG_CONFIG, CONFIG_RESET);
     ring_wait(10);
   endtask
