@@ -355,27 +355,28 @@ following hold in its handshake cycle:
 
 - Its bank has had no other request from either port in that cycle and the 8
   cycles before, and every earlier read of the bank has had its last beat.
-- Every write to the bank from either port was answered 22 or more cycles
-  before, and the bank has taken its header before the handshake cycle. At
-  beat_limit 1 every such write has also been written into the bank.
+- Every write that either port took before the handshake cycle has been
+  answered, and neither port took a request in the 38 x ``INFLIGHT_ENTRIES``
+  cycles after the last of those answers (190 at the default of 5).
 - No drain is running (``fl_req`` low and no waiting commit).
 - No earlier request of its port is waiting, no earlier read of the port has a
   beat in cycle 7 or later, and no write or ERROR answer of the port has been
   queued for 8 cycles.
-- No write of its port has been ready to go to its bank for the number of
-  cycles set in CONFIG header_limit.
 
 A write goes to its bank as a header, the lookup that opens its commit, and
-that lookup can take the slot that a read needs. When nothing else is in
-flight, the bank takes the header 2 cycles after the write's answer. A write
-that waits behind the other port's older write of the line is offered only
-after that write's header, its commit and its release, and after the two
-edges by which the ownership tracker follows a release. The bank takes such a
-header at most 21 cycles after the write's own answer, when the older write has
-four partial beats and is complete in the same cycle. Reads of its port and other traffic of its bank
-can hold a header longer, so the second condition asks for the header itself.
-At beat_limit 1 the read-modify-write of a partial beat makes the next beat
-wait one cycle, which is enough for the guard below to hold back reads.
+that lookup can take the slot that a read needs. A bank has one commit open
+at a time and takes the next header once the last beat of the open commit is
+written. Without other requests a header follows its write's answer by 2
+cycles, a commit of four partial beats keeps the next header out for 15
+cycles, and a write behind the other port's older write of the line waits 4
+cycles more. The entries of both ports hold at most 2 x ``INFLIGHT_ENTRIES``
+writes, so 19 cycles for each covers the last commit. Requests in that time
+can hold commits back for much longer. One-beat and two-beat reads of a bank
+from the write's own port keep its header to that bank out for as long as
+they last, and because a port offers its headers lowest entry first, that
+header also holds back the port's headers to the other banks. Once every
+commit is written no header waits, so neither the starvation guard nor
+header_limit can delay the read.
 
 A read is delayed by the following:
 
@@ -411,7 +412,7 @@ A read is delayed by the following:
    * - Drain steps have been pending in the bank for 7 cycles (see `Flush
        interface`_).
      - A lookup step takes the next lookup slot. While the row reads of such
-       a step are pending, the bank grants no read, for at most 10 cycles.
+       a step are pending, the bank grants no read, for at most 18 cycles.
 
 Each lookup slot that a read loses to another lookup adds at most two cycles.
 Because ``pX_req_ready`` stays low for N-1 cycles after an N-beat read, a
@@ -419,7 +420,10 @@ conflict-free read taken in the first cycle that ready is high again has its
 first beat right after the previous read's last beat.
 
 A write whose entry has been ready to go to its bank for the number of cycles
-set in CONFIG header_limit takes priority over its port's reads.
+set in CONFIG header_limit takes priority over its port's reads. One-beat and
+two-beat reads of its own bank still keep it out for as long as they last,
+because the bank refuses the header in the cycle after each such read and the
+header then yields to the next read.
 
 Starvation guard
 ~~~~~~~~~~~~~~~~
@@ -439,17 +443,6 @@ data macro for the four cycles after its lookup. A ready beat is therefore
 taken at most L + 5 cycles after it became ready. A full beat is written at
 the end of the cycle after it is taken. A partial beat is read and merged
 first and is written one cycle later.
-
-While a drain runs in the bank, a drain step that has been pending 7 cycles also
-holds off beats until its four row reads are done (see `Flush interface`_).
-Those reads follow the data-macro cycles of reads already granted, so with
-reads in every cycle they add up to 4 cycles. A ready beat is then taken at
-most L + 9 cycles after it became ready, and the last two columns of the table
-below are 4 cycles later (c + L + 10 and c + L + 11, or c + 18 and c + 19 at
-the reset value). Without reads the first column holds, because a commit keeps
-the data macro busy for at most 8 cycles (four partial beats), too few to keep
-a drain step waiting 7 cycles and still have a beat to take, and the next
-commit's beats come only after a new header.
 
 .. list-table:: Latest write of a commit beat that is ready in cycle c
    :header-rows: 1
@@ -473,9 +466,13 @@ in the first column, for that beat's read-modify-write.
 The bound applies to each beat of a commit in turn. The starve test measures
 it on every bank at beat_limit 1, 8 and 15, with one port streaming 4-beat
 reads into the bank, which keeps its data macro busy in every cycle, and the
-other port writing one full beat. The stream delays the write by L + 4 cycles
-in every case, and the test fails below L or above L + 6 cycles (L + 5 for the
-beat and one cycle by which a read can delay the write's lookup).
+other port writing one full beat. The stream delays the write by 4, 12 and 20
+cycles at beat_limit 1, 8 and 15 on every bank, and the test fails below L or
+above L + 6 cycles (L + 5 for the beat and one cycle by which a read can delay
+the write's lookup). The test also runs the stream beside an ordinary drain of
+another line of the bank, with ``fl_req`` rising from 30 cycles before the
+write to 40 cycles after it, on banks 0 and 7 with full and partial masks. The
+delay then reaches 5, 14 and 21 cycles, and the same upper bound applies.
 
 Visibility and order
 --------------------
@@ -640,14 +637,16 @@ host ports leave free, but once the bank has had drain steps pending for 7
 cycles in a row (the step in hand counts from its first cycle, whether or not
 host traffic holds it back), that step goes ahead of host traffic. A lookup step is then claimed
 even while a port offers the bank a command. While the row reads are due, the
-bank grants no new read and takes no commit beat until they are done.
+bank grants no new read until they are done. Commit beats still go ahead of
+the row reads, and the next commit's beats come only after a new header, which
+leaves the data macro free for the row reads between commits.
 
 A lookup step therefore takes place at most 10 cycles after the bank is asked
 for it (7 cycles of waiting, then up to 3 for a host lookup already under
 way). The row reads can start in the cycle after the drain's lookup, and the
-last of them comes at most 17 cycles after that lookup (7 cycles of waiting,
-up to 6 more while reads already granted hold the data macro, and the four
-reads). Drains go on, more slowly, while the hosts keep a bank busy in every
+last of them comes at most 25 cycles after that lookup (7 cycles of waiting,
+up to 6 more while reads already granted hold the data macro, up to 8 for the
+beats of one commit, and the four reads). Drains go on, more slowly, while the hosts keep a bank busy in every
 cycle, and a drain that has started ends in bounded time whatever the host
 ports do.
 
@@ -813,7 +812,8 @@ a multiple of four hold no register.
    * - CONFIG
      - 7:4
      - header_limit, reset 8. Cycles a write waits before it takes priority
-       over its port's reads.
+       over its port's reads. One-beat and two-beat reads of the write's own
+       bank still keep it out (see `Read latency`_).
    * - CONFIG
      - 11:8
      - beat_limit, reset 8. Cycles a write beat waits before its bank takes

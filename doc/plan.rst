@@ -212,8 +212,9 @@ A drain guard bounds each step of a drain in flight (its lookup, its four row
 reads and its closing clean lookup). A 3-bit count runs while the bank has a
 drain step pending and restarts when none is. Once it reaches 7 the step goes
 ahead of host traffic: its lookup claims a slot even though a port presents a
-command, and no read is granted and no commit beat taken until its row reads
-are done. The flush unit has one drain in flight for all banks, so without the
+command, and no read is granted until its row reads are done. Commit beats
+still go ahead of the row reads, since a commit has at most four beats and the
+next one needs a header first. The flush unit has one drain in flight for all banks, so without the
 guard a bank kept busy by one port could hold an urgent drain of another bank
 for as long as that traffic lasts. The bounds that follow are given in the
 interface document (Flush interface).
@@ -449,7 +450,12 @@ node takes the core's idle state, which decides whether a core register write
 is dropped, through a synchronizer of its own that only a core reset clears.
 The node's copies of STATUS and CONFIG are the exception.
 They follow the core reset only, so a ring reset alone keeps them until the
-core sends them again. SCRATCH and STATUS bit 12 are held on the ring side
+core sends them again. The core's hold registers behind them also follow the
+core reset only and otherwise stand still while the core side is held in
+reset, and
+each side takes data from the other only while it is out of reset itself, so
+a copy or a write in flight at a reset is dropped and never replaced by reset
+values. SCRATCH and STATUS bit 12 are held on the ring side
 and follow the ring reset only. ``test_mode`` bypasses the synchronizers.
 
 The host ready and valid outputs and ``fl_valid`` are gated by the

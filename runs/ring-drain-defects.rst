@@ -1,0 +1,102 @@
+Ring reset copies and drain guard beats
+=======================================
+
+Two defects were found by driving the RTL at its ports with legal input. Both
+broke a rule of doc/interface.rst. They were mended together in commit
+53e8869, so that the block is laid out once, and the testbench has a test for
+each that fails on the RTL before the mend.
+
+Copies loaded with reset values at a ring reset
+-----------------------------------------------
+
+CONFIG held 0x00000e21 and the ring wrote 0x00000f91 in ring cycle n. With
+``ring_rst_n`` low for two ring cycles from about 20 to 28 ns after the edge at
+which the node took the write, reads of STATUS and CONFIG in the first ring
+cycle allowed after the reset returned 0x00000001 and 0x00000881. The core
+was idle and its CONFIG was correct, and the node showed the right values
+again only once the core's next copy arrived, about five ring cycles later.
+
+The core side of ``wcu_ring`` reset its hold registers
+(``mirror_hold_status``, ``mirror_hold_config``) whenever ``core_side_n`` was
+low, and a ring reset brings that low at once through
+``rst_ring_on_core_n``. A copy on its way still had ``mirror_load`` at 1 at the
+next ``ring_clk`` edge, since the handshake flops clear synchronously, and
+``u_mirror_gate`` was not held off by the ring reset, so the node's copies
+took the reset values.
+
+The mend covers every register of the crossing that takes data from the
+other side during a reset:
+
+- ``u_mirror_gate`` opens only with the ring side out of reset (or at a core
+  reset, which loads the reset values as before).
+- ``u_write_capture_gate`` opens only with the core side out of reset, like
+  the write's apply flag.
+- The hold registers follow the core reset only and load nothing else while
+  the core side is in reset, so a ring reset never changes them under a copy
+  that the ring side may still take. The core sends its copies again after
+  the reset, as before.
+
+The write hold registers on the ring side take only ring input, and the core
+side captures nothing from them while it is in reset, so they are unchanged.
+
+Commit beats held behind drain rows
+-----------------------------------
+
+With port B streaming 4-beat reads into bank X, an ordinary drain of another
+line of X starting beside it, and port A writing one beat into X, the write
+was written into the bank up to 8, 17 and 24 cycles later than without the
+stream and the drain, at CONFIG beat_limit L = 1, 8 and 15. The interface had
+given L + 6 before the drain guard, and the guard's change had raised its
+bound to L + 9 while a drain runs. Release 1.1's RTL gave at most 4, 12 and
+20 cycles.
+
+The drain guard of the port mends (runs/port-defects.rst) had added
+``~(drain_due & drain_active)`` to the bank's ``take``, so once a drain step
+was due, the bank took no commit beat until the drain's four row reads were
+done, and those waited behind the data-macro cycles of reads already granted.
+The term is gone. Commit beats go ahead of drain row reads again, and the
+guard still stops new reads while the rows are due. A commit has at most four
+beats and the next commit needs a new header, which leaves the data macro free
+for the four rows between commits, so every drain step stays bounded. The
+interface (Starvation guard, Flush interface) gives the bounds as mended.
+
+Tests
+-----
+
+Both tests are in the bench (commit 250c5d5) and were run on the RTL before
+the mends (the two files of da796dd) and on the mended RTL, built as the
+sign-off tool builds them.
+
+``ring_reset_after_config_write`` (``+test=ring_reset``) writes CONFIG
+0x00000f91 over 0x00000e20 and asserts ``ring_rst_n`` for 20 ns at 86 times
+from 0.35 to 29.75 ns after the edge at which the node took the write, with
+STATUS read in ring cycle r+4 and CONFIG in r+5, and then in the other order.
+CONFIG is read in every ring cycle up to r+17 and must reach the core's
+value by r+16. Before the mend 26 of the 86 cases failed, all with the reset
+20.65 ns or more after the edge::
+
+    FAIL ring_reset cycle 15824: ring reset 20.65 ns after the node took CONFIG 00000f91 over 00000e20, STATUS read first: STATUS reads 00000001 in ring cycle r+4, expected 00000000
+    FAIL ring_reset cycle 29242: ring reset 20.65 ns after the node took CONFIG 00000f91 over 00000e20, CONFIG read first: CONFIG reads 00000881 in ring cycle r+4, expected 00000e20 or 00000f91
+    FAIL ring_reset cycle 33426: 26 of 86 ring resets after a CONFIG write read a wrong copy, 13 with STATUS read first and 13 with CONFIG first
+
+After the mend all 86 pass (the core applied the write in 78).
+
+``guard_beside_drain`` (``+test=starve``) runs 852 cases: beat_limit 1, 8
+and 15, banks 0 and 7, masks 0xffff and 0x0ff0, and ``fl_req`` rising from 30
+cycles before the first write to 40 after it. It fails above L + 6, and when
+the drain of the other line or the read stream did not take place around the
+write. Before the mend 45 cases failed::
+
+    FAIL starve cycle 26182: bank 0, beat_limit 8, mask ffff, stream 41 cycles ahead, fl_req -29 cycles from the first write: a read stream beside the drain of line 003eba0 delays a one-beat commit by 16 cycles, bound 14
+    FAIL starve cycle 63830: bank 0, beat_limit 1, mask ffff, stream 41 cycles ahead, fl_req -6 cycles from the first write: a read stream beside the drain of line 00524b0 delays a one-beat commit by 8 cycles, bound 7
+    FAIL starve cycle 105173: bank 0, beat_limit 15, mask 0ff0, stream 40 cycles ahead, fl_req -21 cycles from the first write: a read stream beside the drain of line 0067fb0 delays a one-beat commit by 24 cycles, bound 21
+
+After the mend the worst delays are 5, 14 and 21 cycles, the last two on the
+bound. The stream's start decides whether the old RTL fails at beat_limit 1:
+only a start 41 cycles ahead of the write shows it, so each bank and mask
+runs one fixed start between 40 and 43 cycles.
+
+Not covered: banks 1 to 6 in the guard sweep, a drain in another bank, a back
+end that stalls, and resets asserted before the node takes the write. The
+ring sweep steps 0.7 ns, so a window narrower than that could be missed, and
+60 of its 86 cases pass on the old RTL as well.
