@@ -46,6 +46,8 @@ package kenai_wcu_tb_pkg;
     longint            t_first_beat;
     longint            t_first;
     longint            t_done;
+    longint            answer_span;
+    longint            write_quiet;
     longint            next_beat_at;
     int                wr_sent;
     int                got;
@@ -60,6 +62,8 @@ package kenai_wcu_tb_pkg;
       t_first_beat = -1;
       t_first = -1;
       t_done = -1;
+      answer_span = -1;
+      write_quiet = -1;
       model_id = -1;
     endfunction
   endclass
@@ -264,6 +268,8 @@ module kenai_wcu_tb;
   int      next_tag   [2];
   int      read_block [2];
   longint  last_accept[2];
+  longint  last_write_answer = -1;
+  longint  first_take_after_answer = -1;
 
   int      fl_stall_pct = 0;
   int      fl_ready_force = -1;
@@ -306,6 +312,10 @@ module kenai_wcu_tb;
   bit      ring_reset_hit = 0;
   longint  ring_up = 0;
   logic [31:0] scratch_value = '0;
+
+  // the design default, since a netlist carries no parameters
+  localparam int INFLIGHT_ENTRIES = 5;
+  localparam int WRITE_QUIET = 38 * INFLIGHT_ENTRIES;
 
   int hit_latency [8];
   int forward_latency = -1;
@@ -537,6 +547,8 @@ module kenai_wcu_tb;
         fail($sformatf("port %0d write tag %0d answered before its last beat", p, r.tag));
       check_answer_order(p, r);
       model.answer(r.model_id, cycle);
+      last_write_answer = cycle;
+      first_take_after_answer = last_accept[0] == cycle || last_accept[1] == cycle ? cycle : -1;
       finish_req(p, r);
     end else if (r.op == OP_READ) begin
       int k = r.got;
@@ -570,6 +582,21 @@ module kenai_wcu_tb;
     end
   endfunction
 
+  // write_quiet is -1 while a write taken earlier is unanswered
+  function automatic void note_write_quiet(host_req r);
+    bit open = 0;
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < write_order[p].size(); i++)
+        if (write_order[p][i].op == OP_WRITE) open = 1;
+    if (last_write_answer < 0) begin
+      r.answer_span = cycle;
+      r.write_quiet = open ? -1 : cycle;
+    end else begin
+      r.answer_span = cycle - last_write_answer;
+      r.write_quiet = open ? -1 : first_take_after_answer - last_write_answer;
+    end
+  endfunction
+
   function automatic void sample_host(int p);
     host_req r;
     bit request_ready = req_ready(p);
@@ -589,11 +616,13 @@ module kenai_wcu_tb;
       outstanding[p][r.tag] = r;
       last_accept[p] = cycle;
       last_progress = cycle;
+      if (first_take_after_answer < 0) first_take_after_answer = cycle;
       if (r.op == OP_WRITE) begin
         r.model_id = model.add_write(p, r.addr, r.beats, cycle);
         write_order[p].push_back(r);
         write_now = 1'b1;
       end else if (r.op == OP_READ) begin
+        note_write_quiet(r);
         read_order[p].push_back(r);
         read_block[p] = r.beats - 1;
         read_beats += r.beats;
@@ -745,7 +774,7 @@ module kenai_wcu_tb;
 
   always @(negedge ring_clk) begin
     if (ring_present == null && ring_q.size() > 0) ring_present = ring_q.pop_front();
-    if (ring_present != null && ring_rst_n && ring_up >= 3) begin
+    if (ring_present != null && ring_rst_n && ring_up >= 4) begin
       ring_in_valid = 1'b1;
       ring_in_write = ring_present.write;
       ring_in_addr  = ring_present.addr;
@@ -793,6 +822,8 @@ module kenai_wcu_tb;
       scratch_value = '0;
       ring_check_armed = 0;
     end else begin
+      if (ring_in_valid && ring_up < 4)
+        fail($sformatf("ring message sent in ring cycle r+%0d after the rise of ring_rst_n, before r+4", ring_up));
       ring_up++;
       if (ring_in_valid && ring_present != null) begin
         ring_msg m;
@@ -1187,6 +1218,7 @@ module kenai_wcu_tb;
     host_req lines[8];
     host_req others[8];
     int offset_latency[2][4];
+    longint shortest_span = -1;
     fl_req = 1'b0;
     fl_ready_force = 1;
     for (int k = 0; k < 8; k++) hit_latency[k] = -1;
@@ -1195,7 +1227,7 @@ module kenai_wcu_tb;
     for (int k = 0; k < 8; k++) lines[k] = write_line(k % 2, line_addr(3, 1, k), 4);
     for (int k = 0; k < 8; k++) others[k] = write_line(1 - k % 2, line_addr(3, 6, k), 4);
     wait_idle(2000);
-    step(40);
+    while (cycle < last_write_answer + WRITE_QUIET) step(1);
 
     // conflict-free hits, one bank and one port at a time
     for (int k = 0; k < 8; k++) begin
@@ -1204,11 +1236,19 @@ module kenai_wcu_tb;
           r = read_line(p, lines[k].addr, beats);
           wait_done(r, 200, "hit read");
           step(6);
-          if (r.status[0] != STATUS_OKAY) fail($sformatf("hit read of bank %0d is not OKAY", k));
+          if (shortest_span < 0 || r.answer_span < shortest_span) shortest_span = r.answer_span;
+          if (r.write_quiet < 0)
+            fail($sformatf("hit read of bank %0d taken while a write was unanswered", k));
+          else if (r.write_quiet <= WRITE_QUIET)
+            fail($sformatf("hit read of bank %0d: a request was taken %0d cycles after the last write answer, within %0d",
+                           k, r.write_quiet, WRITE_QUIET));
+          else if (r.status[0] != STATUS_OKAY) fail($sformatf("hit read of bank %0d is not OKAY", k));
           else if (r.t_first - r.t_req > hit_latency[k]) hit_latency[k] = int'(r.t_first - r.t_req);
         end
       end
     end
+    $display("conflict-free hit reads: shortest span from the last write answer to a read %0d cycles, more than %0d needed",
+             shortest_span, WRITE_QUIET);
 
     // Both ports read one bank, the second 0 to 3 cycles after the first, on
     // one line or on two, with one or four beats each. Only the worst latency
