@@ -865,9 +865,11 @@ ring cycle. A ring reset leaves this synchronizer as it is.
 
 Reads of STATUS and CONFIG return copies that the core sends to the node
 whenever they change. A read returns the new value at the latest 16 ring
-cycles after the write or the core event that changed it. In the RTL, a read
-of CONFIG returns a written value from about four ring cycles after the
-write. The copies are reset by the core reset only. STATUS bit 12 is held in
+cycles after the write or the core event that changed it. In the RTL at the
+functional clock periods, a read of CONFIG returns a written value from the
+fourth ring cycle after the write, unless a core event has just changed
+STATUS, since the CONFIG copy then waits until the node has taken the STATUS
+copy. The copies are reset by the core reset only. STATUS bit 12 is held in
 the node and is reset by the ring reset only.
 
 A core register write that is pending when either reset is asserted is lost,

@@ -901,6 +901,7 @@ module kenai_wcu_tb;
   // node copies of STATUS and CONFIG
 
   localparam int COPY_BOUND = 16;
+  localparam int CONFIG_COPY_BOUND = 4;
 
   // one read of the register in each ring cycle from now on
   task automatic copy_reads(logic [15:0] addr, int count, ref ring_msg reads[$]);
@@ -917,10 +918,10 @@ module kenai_wcu_tb;
     end
   endtask
 
-  // The first read showing the value must come at most COPY_BOUND ring
-  // cycles after ring cycle from, and every later read must show it too.
+  // The first read showing the value must come at most bound ring cycles
+  // after ring cycle from, and every later read must show it too.
   function automatic void copy_check(ring_msg reads[$], logic [15:0] addr, logic [31:0] bits, logic [31:0] value,
-                                     longint from, string what);
+                                     longint from, int bound, string what);
     int first = -1;
     longint late;
     foreach (reads[i]) begin
@@ -942,9 +943,9 @@ module kenai_wcu_tb;
       return;
     end
     late = reads[first].at - from;
-    if (late > COPY_BOUND)
+    if (late > bound)
       fail($sformatf("%s: register %04h shows the new value %0d ring cycles after the change, bound %0d",
-                     what, addr, late, COPY_BOUND));
+                     what, addr, late, bound));
     if (late > copy_worst) copy_worst = int'(late);
   endfunction
 
@@ -953,9 +954,102 @@ module kenai_wcu_tb;
                                   logic [31:0] bits, logic [31:0] value, string what);
     ring_msg write = make_ring(1'b1, addr, data);
     ring_msg reads[$];
+    int bound = addr == REG_CONFIG && read_addr == REG_CONFIG ? CONFIG_COPY_BOUND : COPY_BOUND;
     ring_q.push_back(write);
     copy_reads(read_addr, 24, reads);
-    copy_check(reads, read_addr, bits, value, write.at, what);
+    copy_check(reads, read_addr, bits, value, write.at, bound, what);
+  endtask
+
+  // CONFIG writes three or five to twelve ring cycles apart, with a CONFIG
+  // read in every ring cycle between them. No gap is four ring cycles, so
+  // every write is followed by a read in ring cycle w + CONFIG_COPY_BOUND.
+  task automatic config_copy_sweep(int count);
+    ring_msg writes[$];
+    ring_msg reads[$];
+    bit used[logic [31:0]];
+    int first[$];
+    int shown = -1;
+    int earliest = -1;
+    int latest = -1;
+    int late_count = 0;
+    int late_first = -1;
+    int tally[int];
+    string spread = "";
+    int waited = 0;
+
+    // writes and reads
+    used[CONFIG_RESET] = 1;
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] value;
+      int gap = random_below(9);
+      gap = gap == 0 ? 3 : gap + 4;
+      do value = random_word() & CONFIG_BITS; while (used.exists(value));
+      used[value] = 1;
+      writes.push_back(make_ring(1'b1, REG_CONFIG, value));
+      ring_q.push_back(writes[i]);
+      first.push_back(-1);
+      for (int k = 1; k < (i == count - 1 ? 24 : gap); k++) begin
+        ring_msg m = make_ring(1'b0, REG_CONFIG, 32'(random_word()));
+        reads.push_back(m);
+        ring_q.push_back(m);
+      end
+    end
+    while (!reads[reads.size() - 1].returned && waited < 40 * count) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+
+    // values appear in write order
+    foreach (reads[r]) begin
+      logic [31:0] value = reads[r].rdata & CONFIG_BITS;
+      int j = -1;
+      if (!reads[r].returned || reads[r].lost) begin
+        fail($sformatf("CONFIG copy sweep: read %0d did not come back", r));
+        return;
+      end
+      foreach (writes[i]) if (writes[i].data == value) j = i;
+      if (j < 0 && !(shown < 0 && value == CONFIG_RESET)) begin
+        fail($sformatf("CONFIG copy sweep: CONFIG reads %08h in ring cycle %0d, not a written value",
+                       value, reads[r].at));
+        return;
+      end
+      if (j >= 0 && (j < shown || reads[r].at <= writes[j].at)) begin
+        fail($sformatf("CONFIG copy sweep: CONFIG reads %08h in ring cycle %0d, written in ring cycle %0d, after write %0d showed",
+                       value, reads[r].at, writes[j].at, shown));
+        return;
+      end
+      if (j > shown) begin
+        first[j] = int'(reads[r].at - writes[j].at);
+        shown = j;
+      end
+    end
+
+    // first readable ring cycle of each write
+    foreach (writes[i]) begin
+      if (first[i] < 0) begin
+        fail($sformatf("CONFIG copy sweep: value %08h written in ring cycle %0d never read back",
+                       writes[i].data, writes[i].at));
+        return;
+      end
+      if (first[i] > CONFIG_COPY_BOUND) begin
+        if (late_count == 0) late_first = i;
+        late_count++;
+      end
+      if (earliest < 0 || first[i] < earliest) earliest = first[i];
+      if (first[i] > latest) latest = first[i];
+      tally[first[i]]++;
+    end
+    if (late_count > 0)
+      fail($sformatf("CONFIG copy sweep: %0d of %0d writes read back after ring cycle w+%0d, first value %08h written in ring cycle %0d and read back in w+%0d",
+                     late_count, count, CONFIG_COPY_BOUND, writes[late_first].data, writes[late_first].at,
+                     first[late_first]));
+    foreach (tally[late]) spread = {spread, $sformatf(" w+%0d:%0d", late, tally[late])};
+    $display("CONFIG copy sweep: %0d writes, first read back in ring cycle w+%0d to w+%0d,%s",
+             count, earliest, latest, spread);
+    if (latest > copy_worst) copy_worst = latest;
+
+    // back to the reset value
+    copy_after_write(REG_CONFIG, CONFIG_RESET, REG_CONFIG, CONFIG_BITS, CONFIG_RESET, "CONFIG copy after the sweep");
   endtask
 
   // resets
@@ -2289,7 +2383,7 @@ module kenai_wcu_tb;
       join
       wait_init();
       if (ready_at < 0) fail("ports not ready after a short core reset");
-      else copy_check(reads, REG_STATUS, 32'h1, 32'h0, ready_at, "STATUS copy after the tag sweep");
+      else copy_check(reads, REG_STATUS, 32'h1, 32'h0, ready_at, COPY_BOUND, "STATUS copy after the tag sweep");
     end
 
     // scan shift, then a functional start
@@ -2568,6 +2662,9 @@ module kenai_wcu_tb;
       ring_wait(random_below(3));
     end
     copy_after_write(REG_CONFIG, CONFIG_RESET, REG_CONFIG, CONFIG_BITS, CONFIG_RESET, "CONFIG copy after a write");
+
+    // CONFIG copy over the clk phases
+    config_copy_sweep(160);
 
     // flush_enable through CONFIG
     ring_write(REG_CONFIG, 32'h0000_0a50);
