@@ -685,3 +685,14 @@ excerpts of every stage and of its own checks in
      -
      -
      - `drc-windows.rst <drc-windows.rst>`_
+   * - candidate of the ring and drain guard mends
+     - 05d15d3
+     - ``make build/kenai_wcu/final.gds THREADS=8`` to the GDS; after the hold ECO's route setup -44.45 ps at SS on one delay cell at input ``pa_req_valid``; own checks pass but ``check-clock-final`` (131.2 ps); no sign-off run
+     - -44.45 (flow)
+     - -779.95
+     - +11.83 (SS), +8.16 (FF)
+     - 0
+     - 0
+     - 76,660
+     -
+     - `ring-drain-defects.rst <ring-drain-defects.rst>`_

@@ -100,3 +100,96 @@ Not covered: banks 1 to 6 in the guard sweep, a drain in another bank, a back
 end that stalls, and resets asserted before the node takes the write. The
 ring sweep steps 0.7 ns, so a window narrower than that could be missed, and
 60 of its 86 cases pass on the old RTL as well.
+
+Follow-up tests
+---------------
+
+The interface's read-latency conditions are now counted at the pins. The
+latency test's conflict-free reads wait 191 cycles after the last write
+answer and fail when a request came within 190 cycles of it (commit 18eaa9c).
+With the old wait of 40 cycles put back in a copy, the check fails::
+
+    FAIL latency cycle 169: hit read of bank 0: a request was taken 41 cycles after the last write answer, within 190
+
+The ring driver now sends nothing before ring cycle r+4 after ``ring_rst_n``
+rises, as the interface says, and a check fails any message before it. With
+the driver set back to r+3 in a copy::
+
+    FAIL ring_reset cycle 4174: ring message sent in ring cycle r+3 after the rise of ring_rst_n, before r+4
+
+The mutation check of the CI rehearsal on 56d7a9c left one mutant alive,
+``mirror_request_synced`` stuck at 0 in ``mirror_load``, which makes the node
+load its copies while ``mirror_ack`` is high. It only moves the copies by a
+ring cycle. A sweep of 160 CONFIG writes read back every one in the fourth
+ring cycle after the write, so the interface now states that cycle and the
+bench holds CONFIG copies to it (commit b57a53a). The mutant fails the ring
+and errors tests::
+
+    FAIL ring cycle 1776: CONFIG copy after a write: register 5710 shows the new value 5 ring cycles after the change, bound 4
+
+Layout
+------
+
+``make build/kenai_wcu/final.gds THREADS=8`` ran on the flow of 05d15d3 from
+an empty build folder. The first try at the flow of 53e8869 stopped in the
+global route stage, where the incremental route after the first design repair
+(234 buffers in 161 nets) ended with GRT-0116, although the full route before
+it had ended with no overflow. The incremental routes now allow congestion,
+and a full route with congestion iterations after the repairs gives the
+guides. It ended with no overflow, but read setup at -81.5 ps at SS (two
+endpoints, from ``u_rsp_xbar/station[7].drain`` to ``u_port_b/rsp_status_q``),
+and hold at FF stayed at -46.2 ps, since it was -51.2 ps before the hold
+repair's floor of -50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - note
+   * - global route, after repair
+     - +4.26
+     - -51.23
+     - hold not repaired (below the floor)
+   * - global route, final full route
+     - -81.50
+     - -46.23
+     - overflow 0
+   * - detailed route, extracted
+     - -115.70
+     - -43.97
+     - 84 router markers left for the ECO routes
+   * - threshold swap
+     - +14.57
+     - -43.97
+     -
+   * - routing ECO, routed again
+     - +0.33
+     - -9.15
+     - 18 hold buffers, 0 markers in one attempt
+   * - slew splits, routed again
+     - +12.13
+     - -8.95
+     - second attempt after DRT-1231
+   * - reroute stage
+     - +4.90
+     - -12.28
+     - 147 nets, no opens
+   * - hold ECO, routed again
+     - -44.45
+     - +8.16
+     - 0 markers in one attempt
+
+The hold ECO estimated +4.90 ps of setup before its route. Routed, every
+failing path runs from input ``pa_req_valid`` through the delay cell
+``hold27874`` (HB4xp67, 57.8 ps) that it put there, then through an input
+buffer and an AND4x1 of 165.8 ps into port A's command registers
+(``cmd_beats_q``, ``cmd_addr_q``). The next step is a scripted ECO on this
+routed database that takes that cell out or sizes it down where the hold
+paths behind it allow, then sign-off. Nothing of that has run.
+
+Own checks on the final database pass: floorplan, threshold (0.79% SLVT of
+95,472 cells), spares, opens (0 of 97,183 nets), scan (nine chains) and the
+four-state simulation. ``check-clock-final`` reads 131.2 ps of spread
+(300.0 to 431.2 ps) against the own 60 ps target.

@@ -13,6 +13,42 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 The picture is the final database of release 1.2 (macros dark, standard
 cells light, spare cell clusters orange, pins red).
 
+## Since release 1.2
+
+The RTL of commit 53e8869 mends two defects found by driving the block at its
+ports (runs/ring-drain-defects.rst). Each has a test in the bench that fails
+on the RTL before the mend.
+
+- A ring reset shortly after a CONFIG write could load the reset values into
+  the ring node's copies, so reads right after the reset returned STATUS
+  0x00000001 and CONFIG 0x00000881. Each side of the ring crossing now takes
+  data from the other only while it is out of reset, and the core's hold
+  registers follow the core reset only.
+- The drain guard of release 1.2 held commit beats behind a due drain's row
+  reads, which let a read stream beside a drain delay a one-beat write past
+  the starvation bound (L + 6 cycles). Commit beats go ahead of the row reads
+  again, and the guard still holds new reads while the rows are due.
+
+The global route stage now routes every net once more after its repairs and
+fails on any overflow left, since an incremental route after the first design
+repair of the mended RTL stopped with GRT-0116. The interface's read-latency
+conditions are now counted at the pins (interface, Read latency).
+
+The layout of this RTL is not finished. `make build/kenai_wcu/final.gds
+THREADS=8` on the flow of 05d15d3 ran from an empty build folder to the GDS
+(runs/ring-drain-defects.rst, Layout; runs/candidate-1.3_final.png and
+runs/candidate-1.3_excerpts.txt). Every global route ended with no overflow
+and every ECO route with no router marker and no open net, and the own
+floorplan, threshold (0.79% SLVT), spare, open and scan checks pass on its
+final database. But the hold ECO put one delay cell on input `pa_req_valid`,
+and once its nets were routed, setup at SS read -44.45 ps on the flow's
+extraction (TNS -780 ps, every failing path through that cell), against
++4.90 ps estimated before the route. Hold reads +8.16 ps at FF. No sign-off
+run has been made on it, its views are not in `views/`, and the picture at
+the top, the target table and `views/` are still those of release 1.2, the
+RTL before these mends. The clock spread on its final database is 131.2 ps
+(`make check-clock-final`).
+
 ## Release 1.2
 
 Release 1.2 is the layout of the RTL with the four port mends (RTL of commit
@@ -226,10 +262,13 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 Release 1.2 (layout of the flow of db4f535, RTL of ae40945) ends SIGNOFF
 OPEN on the specification's throughput goal alone, so it is not signed off;
 release 1.1 (44502c2) is the last release whose sign-off run ends SIGNOFF
-PASS, as release 1.0's (3f77cfa) did. RTL freeze was declared at the RTL of
+PASS, as release 1.0's (3f77cfa) did. The RTL of 53e8869, with the ring and
+drain guard mends, has a candidate layout whose setup is missed after the
+hold ECO and which has no sign-off run (Since release 1.2). RTL freeze was declared at the RTL of
 commit 9842c2b. The RTL changes since then are three from the rtl check of
-`signoff` (runs/closure.rst, RTL pairing) and the four port mends of
-ae40945 (runs/port-defects.rst); the bench and mutants were run again on
+`signoff` (runs/closure.rst, RTL pairing), the four port mends of
+ae40945 (runs/port-defects.rst) and the two mends of 53e8869
+(runs/ring-drain-defects.rst); the bench and mutants were run again on
 each. The outline is the one fixed at freeze: 308.88 x 154.71 um.
 
 The flow runs on committed files from synthesis to the GDS and the views,
@@ -321,10 +360,38 @@ Open, and weaknesses, with their causes:
   cycles under a read stream, with no margin. The interface does not say when,
   after `fl_req` rises, a bank is asked for a drain, so the test of the drain
   guard sweeps the read's offset instead.
-- Read latency (interface, Read latency): the definition of no conflict asks
-  that the bank has taken the header of every earlier write, which is not seen
-  at the pins, and the 22 cycles after a write's answer are a bound that the
-  design meets in the cases tested, not one proved to be the least.
+- Read latency (interface, Read latency): the no-conflict condition asks for
+  every write to have been answered and for no request in the 190 cycles after
+  the last answer. It is counted at the pins but is conservative. It rests on
+  a serial bound of 19 cycles a commit for the ten writes that the entries
+  hold, not on a proof, and on a trial sweep outside the bench (about 63,000
+  reads at beat_limit and header_limit 1, 8 and 15, of which 109 met the
+  condition and none missed cycle 7, the latest late read coming 131 cycles
+  after its last answer). No bank-local bound exists: in that sweep reads were
+  late with every write to their bank answered up to 877 cycles before.
+- Header hold-off (RTL, not mended): a port's one-beat and two-beat reads of a
+  bank keep that port's write header to the bank out for as long as they
+  last, whatever header_limit is, because the bank refuses the header in the
+  cycle after each read and the header then yields. Because a port offers its
+  headers lowest entry first, its headers to other banks wait too. In the
+  trial sweep 600 one-beat reads held a write for about 1,200 cycles. The
+  interface states this (Read latency, and header_limit in CONFIG); the RTL
+  was not changed for it.
+- The latency test waits 191 cycles after the last write answer before its
+  conflict-free reads and checks the span, with 38 x 5 written into the bench
+  for the default of 5 entries, so a build with other entries needs that
+  figure changed too.
+- The drain row reads' bounds in the interface (Flush interface: 25 cycles
+  after the drain's lookup, reads held for at most 18 cycles) are derived
+  from the RTL and not measured by a test.
+- Tests of the ring and drain guard mends (runs/ring-drain-defects.rst): the
+  guard sweep covers banks 0 and 7 only, with one stream start for each bank
+  and mask, and the fault at beat_limit 1 shows only at one of those starts;
+  the ring sweep steps 0.7 ns, and 60 of its 86 cases pass on the RTL before
+  the mend as well. The CONFIG copy bound of the fourth ring cycle is checked
+  only where the bench reads CONFIG in every ring cycle, and the exception for
+  a STATUS copy just ahead of it (about seven ring cycles, read from the RTL)
+  is not tested.
 - The metal-only ECO's rehearsal change file (`runs/eco-metal/rehearsal.eco`,
   written by `runs/eco-metal/pick.tcl`) names nets of the netlist before the
   port mends and runs on the trial database of commit f83df66 only. It is
