@@ -37,7 +37,7 @@ conditions are now counted at the pins (interface, Read latency).
 The layout of this RTL is not finished. `make build/kenai_wcu/final.gds
 THREADS=8` on the flow of 05d15d3 ran from an empty build folder to the GDS
 (runs/ring-drain-defects.rst, Layout; runs/candidate-1.3_final.png and
-runs/candidate-1.3_excerpts.txt). Every global route ended with no overflow
+runs/candidate-1.3_excerpts.txt). The global route stage ended with no overflow
 and every ECO route with no router marker and no open net, and the own
 floorplan, threshold (0.79% SLVT), spare, open and scan checks pass on its
 final database. But the hold ECO put one delay cell on input `pa_req_valid`,
