@@ -185,9 +185,11 @@ The hold ECO estimated +4.90 ps of setup before its route. Routed, every
 failing path runs from input ``pa_req_valid`` through the delay cell
 ``hold27874`` (HB4xp67, 57.8 ps) that it put there, then through an input
 buffer and an AND4x1 of 165.8 ps into port A's command registers
-(``cmd_beats_q``, ``cmd_addr_q``). The next step is a scripted ECO on this
-routed database that takes that cell out or sizes it down where the hold
-paths behind it allow, then sign-off. Nothing of that has run.
+(``cmd_beats_q``, ``cmd_addr_q``). A timing session on the final database
+with the hold ECO's extraction reads the hold paths through that cell at +74.9
+ps at FF (``u_port_a/head_valid``, ``req_ready_q``, ``read_hold``), so taking
+the cell out would leave about 17 ps of hold. The next step is a scripted ECO
+on this routed database that does so, then sign-off. Nothing of that has run.
 
 Own checks on the final database pass: floorplan, threshold (0.79% SLVT of
 95,472 cells), spares, opens (0 of 97,183 nets), scan (nine chains) and the
