@@ -194,4 +194,6 @@ on this routed database that does so, then sign-off. Nothing of that has run.
 Own checks on the final database pass: floorplan, threshold (0.79% SLVT of
 95,472 cells), spares, opens (0 of 97,183 nets), scan (nine chains) and the
 four-state simulation. ``check-clock-final`` reads 131.2 ps of spread
-(300.0 to 431.2 ps) against the own 60 ps target.
+(300.0 to 431.2 ps) against the own 60 ps target: 105.6 ps at the clock tree
+stage, 126.4 ps after the detailed route and 131.2 ps from the reroute stage
+on (``make clock-stages``).
