@@ -399,6 +399,7 @@ Open, and weaknesses, with their causes:
   run on the layout of the mended RTL.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
-- CI took 36.1 minutes in a rehearsal on a clean clone of db4f535 with an
-  empty HOME, beside the release 1.2 hold ECO and sign-off run, and 17.3
-  minutes on f49c759 alone on the machine.
+- CI took 32.3 minutes in a rehearsal on a clean clone of b57a53a with an
+  empty HOME, beside the candidate's final checks (mutants 30 of 30 caught,
+  20 of 20 in control logic), and 17.3 minutes on f49c759 alone on the
+  machine.
