@@ -685,6 +685,17 @@ excerpts of every stage and of its own checks in
      -
      -
      - `drc-windows.rst <drc-windows.rst>`_
+   * - first try of the ring and drain guard mends
+     - 53e8869
+     - ``make build/kenai_wcu/final.gds THREADS=8`` stopped in the global route stage: GRT-0116 in the incremental route after the first design repair (234 buffers), although the full route before it had no overflow
+     - -66.54 (before repair)
+     - -3,831.81
+     - -51.23 (FF)
+     - 0, then congestion
+     -
+     - 76,660
+     -
+     - `ring-drain-defects.rst <ring-drain-defects.rst>`_
    * - candidate of the ring and drain guard mends
      - 05d15d3
      - ``make build/kenai_wcu/final.gds THREADS=8`` to the GDS; after the hold ECO's route setup -44.45 ps at SS on one delay cell at input ``pa_req_valid``; own checks pass but ``check-clock-final`` (131.2 ps); no sign-off run

@@ -364,7 +364,8 @@ Open, and weaknesses, with their causes:
   every write to have been answered and for no request in the 190 cycles after
   the last answer. It is counted at the pins but is conservative. It rests on
   a serial bound of 19 cycles a commit for the ten writes that the entries
-  hold, not on a proof, and on a trial sweep outside the bench (about 63,000
+  hold, not on a proof, and on a trial sweep outside the bench on the RTL of
+  53e8869 (about 63,000
   reads at beat_limit and header_limit 1, 8 and 15, of which 109 met the
   condition and none missed cycle 7, the latest late read coming 131 cycles
   after its last answer). No bank-local bound exists: in that sweep reads were
