@@ -1,6 +1,6 @@
 source $::env(FLOW_SETUP)
 set_thread_count $threads
-read_db $build/eco_hold.odb
+read_db $build/eco_last_swap.odb
 set block [ord::get_db_block]
 
 # filler and decap

@@ -11,12 +11,14 @@ ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/clock_rule.tcl flow/eco_session.tcl f
     $(FLOW_SETUP) $(FUNC_SDC)
 ECO_REROUTE_INPUTS = flow/eco_reroute.tcl scripts/check_opens.py flow/clock_rule.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl \
     flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
+ECO_TRIM_INPUTS = flow/eco_trim.tcl flow/clock_rule.tcl flow/eco_session.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl \
+    $(FLOW_SETUP) $(FUNC_SDC)
 ECO_SLEW_INPUTS = flow/eco_slew.tcl flow/clock_rule.tcl flow/eco_session.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl \
     $(FLOW_SETUP) $(FUNC_SDC)
 # attempts of the ECO's detailed route; the last one routes every signal net again from its guide
 ECO_ROUTE_ATTEMPTS ?= 4
 
-.PHONY: cts grt route eco eco-route eco-fix eco-swap eco-slew eco-hold eco-reroute
+.PHONY: cts grt route eco eco-route eco-fix eco-swap eco-slew eco-hold eco-reroute eco-trim eco-last-swap
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -28,6 +30,8 @@ eco-swap: $(BUILD)/eco_swap.odb
 eco-slew: $(BUILD)/eco_slew.odb
 eco-hold: $(BUILD)/eco_hold.odb
 eco-reroute: $(BUILD)/eco_reroute.odb
+eco-trim: $(BUILD)/eco_trim.odb
+eco-last-swap: $(BUILD)/eco_last_swap.odb
 
 $(BUILD)/cts.md5: FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -58,6 +62,12 @@ $(BUILD)/eco_hold.md5: FORCE
 
 $(BUILD)/eco_reroute.md5: FORCE
 	$(call stamp,$(ECO_REROUTE_INPUTS))
+
+$(BUILD)/eco_trim.md5: FORCE
+	$(call stamp,$(ECO_TRIM_INPUTS))
+
+$(BUILD)/eco_last_swap.md5: FORCE
+	$(call stamp,$(ECO_INPUTS))
 
 $(BUILD)/cts.odb: $(BUILD)/spares.odb $(BUILD)/cts.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl > /dev/null
@@ -135,6 +145,23 @@ $(BUILD)/eco_hold.odb: $(BUILD)/eco_reroute.odb $(BUILD)/eco_hold.md5
 	@grep -E "^(PASS|FAIL) " $(BUILD)/reports/eco_hold_opens.txt
 	$(call checksum)
 
+# hold cells of the hold ECO on paths that miss setup on the routed wires, taken out where hold keeps its margin
+# without them (flow/eco_trim.tcl); the changed nets are routed again and the database is checked for opens
+$(BUILD)/eco_trim.odb: $(BUILD)/eco_hold.odb $(BUILD)/eco_trim.md5
+	ECO_TARGET=eco_trim THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(OPENROAD) \
+	    -log $(BUILD)/logs/eco_trim.log flow/eco_trim.tcl > /dev/null
+	$(call eco_droute,eco_trim,$(BUILD))
+	$(CHECK_OPENS) --db $@ > $(BUILD)/reports/eco_trim_opens.txt 2>&1 || { cat $(BUILD)/reports/eco_trim_opens.txt; rm -f $@; exit 1; }
+	@grep -E "^(PASS|FAIL) " $(BUILD)/reports/eco_trim_opens.txt
+	$(call checksum)
+
+# threshold swaps once more on the trimmed database's extraction, for setup, clear of every hold path with less
+# than 10 ps of slack, as in the swaps after the routing ECO; a swap needs no new wire
+$(BUILD)/eco_last_swap.odb: $(BUILD)/eco_trim.odb $(BUILD)/eco_last_swap.md5
+	ECO_SOURCE=eco_trim ECO_TARGET=eco_last_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
+	    $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_last_swap.log flow/eco.tcl > /dev/null
+	$(call checksum)
+
 # the open nets of the slew splits' database and the nets on the clock rule, routed again at the default width
 # (flow/eco_reroute.tcl); the open check's listing is written only when it has read every net, and the stage fails if
 # the routed database still has an open
@@ -165,7 +192,7 @@ $(BUILD)/final.md5: FORCE
 $(BUILD)/gds.md5: FORCE
 	$(call stamp,$(GDS_INPUTS))
 
-$(BUILD)/final.odb: $(BUILD)/eco_hold.odb $(BUILD)/final.md5
+$(BUILD)/final.odb: $(BUILD)/eco_last_swap.odb $(BUILD)/final.md5
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null
 	$(call checksum)
 
