@@ -13,12 +13,13 @@ ECO_REROUTE_INPUTS = flow/eco_reroute.tcl scripts/check_opens.py flow/clock_rule
     flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ECO_TRIM_INPUTS = flow/eco_trim.tcl flow/clock_rule.tcl flow/eco_session.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl \
     $(FLOW_SETUP) $(FUNC_SDC)
+ECO_CLOCK_INPUTS = flow/eco_clock.tcl flow/eco_session.tcl flow/corners.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ECO_SLEW_INPUTS = flow/eco_slew.tcl flow/clock_rule.tcl flow/eco_session.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl \
     $(FLOW_SETUP) $(FUNC_SDC)
 # attempts of the ECO's detailed route; the last one routes every signal net again from its guide
 ECO_ROUTE_ATTEMPTS ?= 4
 
-.PHONY: cts grt route eco eco-route eco-fix eco-swap eco-slew eco-hold eco-reroute eco-trim eco-last-swap
+.PHONY: cts grt route eco eco-route eco-fix eco-swap eco-slew eco-hold eco-reroute eco-trim eco-clock eco-last-swap
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -31,6 +32,7 @@ eco-slew: $(BUILD)/eco_slew.odb
 eco-hold: $(BUILD)/eco_hold.odb
 eco-reroute: $(BUILD)/eco_reroute.odb
 eco-trim: $(BUILD)/eco_trim.odb
+eco-clock: $(BUILD)/eco_clock.odb
 eco-last-swap: $(BUILD)/eco_last_swap.odb
 
 $(BUILD)/cts.md5: FORCE
@@ -65,6 +67,9 @@ $(BUILD)/eco_reroute.md5: FORCE
 
 $(BUILD)/eco_trim.md5: FORCE
 	$(call stamp,$(ECO_TRIM_INPUTS))
+
+$(BUILD)/eco_clock.md5: FORCE
+	$(call stamp,$(ECO_CLOCK_INPUTS))
 
 $(BUILD)/eco_last_swap.md5: FORCE
 	$(call stamp,$(ECO_INPUTS))
@@ -155,10 +160,17 @@ $(BUILD)/eco_trim.odb: $(BUILD)/eco_hold.odb $(BUILD)/eco_trim.md5
 	@grep -E "^(PASS|FAIL) " $(BUILD)/reports/eco_trim_opens.txt
 	$(call checksum)
 
-# threshold swaps once more on the trimmed database's extraction, for setup, clear of every hold path with less
-# than 10 ps of slack, as in the swaps after the routing ECO; a swap needs no new wire
-$(BUILD)/eco_last_swap.odb: $(BUILD)/eco_trim.odb $(BUILD)/eco_last_swap.md5
-	ECO_SOURCE=eco_trim ECO_TARGET=eco_last_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
+# clock cells of the port registers that are late against the mean clock arrival swapped to SLVT, lowest first
+# (flow/eco_clock.tcl); a swap needs no new wire
+$(BUILD)/eco_clock.odb: $(BUILD)/eco_trim.odb $(BUILD)/eco_clock.md5
+	ECO_SOURCE=eco_trim ECO_TARGET=eco_clock THREADS=$(ROUTE_THREADS) \
+	    $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_clock.log flow/eco_clock.tcl > /dev/null
+	$(call checksum)
+
+# threshold swaps once more on the extraction after the clock cell swaps, for setup, clear of every hold path with
+# less than 10 ps of slack, as in the swaps after the routing ECO; a swap needs no new wire
+$(BUILD)/eco_last_swap.odb: $(BUILD)/eco_clock.odb $(BUILD)/eco_last_swap.md5
+	ECO_SOURCE=eco_clock ECO_TARGET=eco_last_swap ECO_LAST=1 THREADS=$(ROUTE_THREADS) \
 	    $(TIMED) $(OPENROAD) -log $(BUILD)/logs/eco_last_swap.log flow/eco.tcl > /dev/null
 	$(call checksum)
 

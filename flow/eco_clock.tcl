@@ -1,0 +1,200 @@
+source $::env(FLOW_SETUP)
+set_thread_count $threads
+# clock cells of late port registers swapped to SLVT
+# sign-off holds every register on a port path within 5% of the period of the mean clock arrival of its clock at
+# every corner, since the port budgets count from that mean. On the layout of the ring-reset and drain-guard mends
+# one eighth of the register tree (below clkbuf_3_3_0_clk_regs) came out of the reroute stage up to 76.3 ps late at
+# SS against the bar of 58.8 ps, 183 of 1,868 port registers over it (runs/ring-drain-defects.rst). An LVT clock
+# cell and its SLVT twin have the same outline and pins, so the swap needs no new wire. Each round swaps, for every
+# port register still later than the aim, the lowest LVT cell on its clock path, so the leaf buffers go first and a
+# shared buffer higher up only where its leaves were not enough. Setup is left to the threshold swaps that follow;
+# the stage fails if hold is missed or a port register ends earlier than the bar
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "eco_trim"}]
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco_clock"}]
+set extract 1
+source flow/eco_session.tcl
+report_slack "routed, extracted"
+
+# sign-off's bar and the stage's aim below it, at the slow corner, where the spread is widest
+set clock [get_clocks clk]
+set period [get_property $clock period]
+set bar [expr {0.05 * $period}]
+# the aim keeps 5 ps below the bar at the slow corner, where the spread is widest: on that layout the typical and
+# fast corners' port registers reached 67.4 and 63.2 ps against 76.3 at SS. Each shared buffer higher up costs
+# setup on the input paths into its whole subtree, since their budgets count from the mean: with an aim of 8 ps
+# below the bar the fourth round swapped clkbuf_3_3_0_clk_regs, and setup at SS fell from +3.91 to -26.72 ps
+set clock_port_margin 5.0
+set aim [expr {$bar - $clock_port_margin}]
+
+# registers on port paths: reached from an input through logic at a D pin, or reaching an output through logic
+# from a Q or QN pin. The clocks, the resets (asynchronous, into the reset synchronizers) and the inputs that the
+# SDC holds by case analysis start no port path
+set quiet_inputs {clk ring_clk rst_n ring_rst_n scan_en test_mode}
+proc is_storage {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]}]
+}
+set port_registers {}
+set front {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $quiet_inputs || [$bterm getNet] eq "NULL"} continue
+    lappend front [list [$bterm getNet] [$bterm getIoType]]
+}
+set seen {}
+while {[llength $front]} {
+    set next {}
+    foreach pair $front {
+        lassign $pair net direction
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set pin [[$term getMTerm] getName]
+            if {$direction eq "INPUT"} {
+                if {[$term isOutputSignal]} continue
+                if {[is_storage $inst]} {
+                    if {$pin eq "D" && [[$inst getMaster] isSequential]} {
+                        dict set port_registers [$inst getName] 1
+                    }
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [list [$out getNet] INPUT]
+                    }
+                }
+            } else {
+                if {![$term isOutputSignal]} continue
+                if {[is_storage $inst]} {
+                    if {$pin in {Q QN} && [[$inst getMaster] isSequential]} {
+                        dict set port_registers [$inst getName] 1
+                    }
+                    continue
+                }
+                foreach in [$inst getITerms] {
+                    if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "SIGNAL"} {
+                        lappend next [list [$in getNet] OUTPUT]
+                    }
+                }
+            }
+        }
+    }
+    set front $next
+}
+note "[dict size $port_registers] registers on port paths"
+
+# the clock cells from a register's clock pin up to the clock port, lowest first
+proc clock_path {inst} {
+    set cells {}
+    set term [$inst findITerm CLK]
+    while {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        set driver NULL
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        lappend cells $cell
+        set term NULL
+        foreach name {A CLK} {
+            if {[$cell findITerm $name] ne "NULL"} {
+                set term [$cell findITerm $name]
+                break
+            }
+        }
+    }
+    return $cells
+}
+
+# clock arrivals at the slow corner, as sign-off and scripts/check_clock.tcl read them
+proc arrivals {} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        if {![dict exists $corners slow]} {
+            error "no slow-corner clock arrival at [sta::get_full_name $pin]"
+        }
+        dict set times [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+    }
+    return $times
+}
+proc port_spread {title} {
+    set times [arrivals]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set late {}
+    set latest -1e9
+    set earliest 1e9
+    set timed 0
+    dict for {name -} $::port_registers {
+        set pin [string map {\\ {}} $name]/CLK
+        if {![dict exists $times $pin]} continue
+        incr timed
+        set offset [expr {[dict get $times $pin] - $mean}]
+        if {$offset > $::aim} {
+            lappend late $name
+        }
+        set latest [expr {max($latest, $offset)}]
+        set earliest [expr {min($earliest, $offset)}]
+    }
+    # a register on a port path without an arrival is one that the clock does not reach (none on this block); a
+    # name that no longer matches would leave every register out and the stage with nothing to do
+    if {$timed < 0.9 * [dict size $::port_registers]} {
+        error "only $timed of [dict size $::port_registers] port registers have a clock arrival of clk"
+    }
+    note [format "%s: mean %.1f ps, port registers %+.1f to %+.1f ps from it, %d later than %.1f ps (bar %.1f ps)" \
+        $title $mean $earliest $latest [llength $late] $::aim $::bar]
+    return [list $late $earliest]
+}
+
+set db [ord::get_db]
+set swapped {}
+lassign [port_spread "before"] late earliest
+for {set round 1} {$round <= 8 && [llength $late]} {incr round} {
+    set picked {}
+    foreach name $late {
+        foreach cell [clock_path [$block findInst $name]] {
+            set master [[$cell getMaster] getName]
+            if {![regexp {_L$} $master]} continue
+            set twin [$db findMaster [regsub {_L$} $master _SL]]
+            if {$twin eq "NULL"} continue
+            dict set picked [$cell getName] $twin
+            break
+        }
+    }
+    if {![dict size $picked]} break
+    dict for {name twin} $picked {
+        [$block findInst $name] swapMaster $twin
+        lappend swapped $name
+    }
+    lassign [port_spread "round $round, [dict size $picked] clock cells swapped"] late earliest
+}
+if {[llength $late]} {
+    error "[llength $late] port registers are still later than [format %.1f $aim] ps after the mean with no LVT clock cell left on their paths"
+}
+if {$earliest < -$bar} {
+    error [format "a port register is %.1f ps before the mean, over the bar of %.1f ps" [expr {-$earliest}] $bar]
+}
+report_slack "after the clock cell swaps"
+foreach corner {slow fast} {
+    if {[sta::worst_slack -scene $corner -min] < 0} {
+        error "hold missed at the $corner corner after the clock cell swaps"
+    }
+}
+note "[llength $swapped] clock cells swapped from LVT to SLVT: $swapped"
+foreach command {
+    {report_checks -path_delay max -scenes slow -group_path_count 3 -format end}
+    {report_checks -path_delay min -scenes fast -group_path_count 3 -format end}
+} {
+    tee -append -file $report $command
+}
+
+# the swaps go onto a fresh copy of the routed database, since the extraction dropped the router's patches from
+# this one (as in flow/eco.tcl)
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/$source.odb
+set routed_block [[$routed getChip] getBlock]
+foreach name $swapped {
+    [$routed_block findInst $name] swapMaster [$routed findMaster [[[$block findInst $name] getMaster] getName]]
+}
+odb::write_db $routed $build/$target.odb

@@ -195,7 +195,7 @@ three fit the machine side by side.
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
 | `make spares` | the spare cell clusters of `flow/spares.txt`, fixed, after placement and before the clock tree |
 | `make cts`, `grt`, `route` | clock tree with repair, global route with design, setup and hold repair and then design and setup repair again, detailed route |
-| `make eco`, `eco-route`, `eco-swap`, `eco-slew`, `eco-reroute`, `eco-hold`, `eco-trim`, `eco-last-swap` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again, then every open net and every net of the clock rule routed again at the default width, then hold at both corners on the extracted wires with only the changed nets routed again, then each hold cell on a path below the setup margin taken out where hold keeps its margin without it, or else given a faster delay cell, with only the changed nets routed again, then threshold swaps once more for setup, clear of the hold paths with less than 10 ps |
+| `make eco`, `eco-route`, `eco-swap`, `eco-slew`, `eco-reroute`, `eco-hold`, `eco-trim`, `eco-clock`, `eco-last-swap` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again, then every open net and every net of the clock rule routed again at the default width, then hold at both corners on the extracted wires with only the changed nets routed again, then each hold cell on a path below the setup margin taken out where hold keeps its margin without it, or else given a faster delay cell, with only the changed nets routed again, then the clock cells of port registers more than 5% of the period less 5 ps after the mean clock arrival swapped to SLVT, leaf buffers first, then threshold swaps once more for setup, clear of the hold paths with less than 10 ps |
 | `make eco-fix` | a trial stage outside the chain: design rules and hold again on the routing ECO's extracted wires, with the changed nets and their neighbours routed again; it made slew worse (runs/release.rst) |
 | `make final`, `gds` | fill and decap, and the GDS stream |
 | `make pictures` | the routed layout picture and the global-route guide density picture |
