@@ -35,14 +35,14 @@ are built by ``make views`` from the block's final database.
    * - Corners of the views
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The views and figures of these notes are those of the release 1.2 layout,
-the flow of commit db4f535 (``runs/release.rst``, Release 1.2). Its whole
+The views and figures of these notes are those of the release 1.3 layout,
+the flow of commit 7d253d3 (``runs/release.rst``, Release 1.3). Its whole
 sign-off run ends SIGNOFF OPEN: every check passes but the specification's
 throughput goal, which is missed and stands in the pending list (README,
 Status). The project's own clock skew target of 60 ps is missed too: the
-register clock pins of ``clk`` spread 149.8 ps at SS. The port registers stay
-within 57.3 ps of the mean (signoff's bar 58.8 ps), which is what the port
-budgets below rest on. Every timing and power figure of the block rests on
+register clock pins of ``clk`` spread 126.6 ps at SS. The port registers stay
+within 56.5 ps of the mean at SS, 52.5 ps at TT and 54.6 ps at FF (signoff's
+bar 58.8 ps), which is what the port budgets below rest on. Every timing and power figure of the block rests on
 the SRAM macros' typical-only views and is an estimate.
 
 Pins
@@ -105,38 +105,38 @@ partners outside are clocked together. In scan shift both clocks run at
      - Mean (ps)
    * - ``clk``
      - SS
-     - 270
-     - 480
-     - 378
+     - 246
+     - 426
+     - 351
    * - ``clk``
      - TT
-     - 206
-     - 382
-     - 285
+     - 188
+     - 341
+     - 268
    * - ``clk``
      - FF
-     - 170
-     - 327
-     - 233
+     - 156
+     - 300
+     - 222
    * - ``ring_clk``
      - SS
      - 109
-     - 123
-     - 133
+     - 128
+     - 136
    * - ``ring_clk``
      - TT
      - 80
-     - 92
-     - 98
+     - 96
+     - 100
    * - ``ring_clk``
      - FF
      - 65
-     - 75
-     - 78
+     - 79
+     - 80
 
 Shortest and longest are the models' clock-tree paths, the larger of rise
 and fall, from the committed views, which ``make views`` built from the
-final database of the release 1.2 layout (``runs/release.rst``, Release 1.2)
+final database of the release 1.3 layout (``runs/release.rst``, Release 1.3)
 and its extracted parasitics. The mean is the
 mean clock arrival at the register clock pins that ``signoff`` reports for
 the same database. At every corner the mean for ``ring_clk`` lies a few
@@ -265,35 +265,35 @@ while the block is clocked in that mode.
      - Clock to output, SS (ps)
      - Clock to output, FF (ps)
    * - Host ports
-     - 162
-     - 179
-     - 503 to 917
-     - 308 to 552
+     - 195
+     - 171
+     - 478 to 827
+     - 292 to 475
    * - Flush interface
-     - 44
-     - 164
-     - 474 to 733
-     - 277 to 410
+     - 66
+     - 142
+     - 464 to 669
+     - 278 to 382
    * - Pass-through bus
-     - -21
-     - 175
-     - 505 to 659
-     - 305 to 389
+     - 44
+     - 168
+     - 476 to 605
+     - 285 to 364
    * - Register ring
-     - 339
-     - 29
-     - 263 to 413
-     - 149 to 222
+     - 378
+     - 38
+     - 266 to 397
+     - 151 to 212
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - -80
-     - 172
-     - 645 to 698
-     - 393 to 436
+     - -51
+     - 157
+     - 585 to 675
+     - 363 to 425
    * - ``scan_in[8]``, ``scan_out[8]``
      - 10
      - 29
-     - 342 to 344
-     - 198 to 201
+     - 357
+     - 204 to 207
 
 .. end of the timing at the pins
 
@@ -308,12 +308,12 @@ in ``views/``.
 
 With L the mean insertion delay, an input meets its budget when its setup
 plus L is within the inside budget, and an output when its clock-to-output
-less L is. At SS, L is 378 ps for ``clk`` and 133 ps for ``ring_clk``
-(signoff's clock arrival figures of the release 1.2 layout,
-``runs/release.rst``), and every group meets its budget. The flush inputs
-have the least room (44 + 378 = 422 ps against 491), and the host inputs and
-outputs next (162 + 378 = 540 ps and 917 - 378 = 539 ps against 611). At FF,
-L is 233 ps for ``clk`` and 78 ps for ``ring_clk``, and every hold constraint
+less L is. At SS, L is 351 ps for ``clk`` and 136 ps for ``ring_clk``
+(signoff's clock arrival figures of the release 1.3 layout,
+``runs/release.rst``), and every group meets its budget. The host inputs
+have the least room (195 + 351 = 546 ps against 611), and the flush inputs
+next (66 + 351 = 417 ps against 491). At FF,
+L is 222 ps for ``clk`` and 80 ps for ``ring_clk``, and every hold constraint
 is below the L of its clock, so an outside register clocked with the
 block's port registers holds its data long enough. Every input and output
 that meets logic has a ``BUFx4_ASAP7_75t_L`` port buffer, the driver that
@@ -335,7 +335,7 @@ every chain inverts and its contents are checked on the netlist and never
 in the RTL. The chain order is that of the delivered netlist. No chain ends
 on the first stage of a synchronizer.
 
-.. list-table:: Scan chains of the final database of the release 1.2 layout (runs/release.rst)
+.. list-table:: Scan chains of the final database of the release 1.3 layout (runs/release.rst)
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -420,7 +420,7 @@ change, since SI and SE are on tie nets: SI onto the QN net of a chain
 neighbour, its QN onto the next flop's SI, and SE onto ``scan_en``.
 
 Sign-off. The spare cells have open outputs and tied inputs.
-``signoff`` reads them without an entry (the layout's sign-off, Release 1.2
+``signoff`` reads them without an entry (the layout's sign-off, Release 1.3
 record in ``runs/release.rst``).
 
 A metal-only fix. Write a change file (one command a line)::
@@ -440,13 +440,13 @@ with ``signoff run signoff/kenai_wcu_eco.toml``: the same limits, and
 functional change also puts its resynthesised netlist under ``[files]
 synth``. The rehearsal is in ``runs/eco-metal.rst``.
 
-Where the clusters are (from the spares stage of the trial build named in
-``runs/index.rst``; the table is written by ``make spares-table``):
+Where the clusters are (from the spares stage of the release 1.3 build,
+``runs/release.rst``; the table is written by ``make spares-table``):
 
 .. spare table: generated by scripts/spares_table from the spares stage's report; do not edit
 
 Every cluster holds 2 INVx2_ASAP7_75t_L, 1 BUFx2_ASAP7_75t_L, 1 BUFx4_ASAP7_75t_L, 2 NAND2x1_ASAP7_75t_L, 1 NOR2x1_ASAP7_75t_L, 1 AO21x1_ASAP7_75t_L, 1 OA21x2_ASAP7_75t_L, 1 XOR2x1_ASAP7_75t_L, 2 SDFHx1_ASAP7_75t_L, and two TIELOx1_ASAP7_75t_L tie cells.
-62 clusters, 744 spare cells (124 flops) and 124 tie cells among 84994 cells after the spares stage (0.88% spare cells). Places are the lower-left corner of the cluster's lower row, in um from the die's origin.
+62 clusters, 744 spare cells (124 flops) and 124 tie cells among 84971 cells after the spares stage (0.88% spare cells). Places are the lower-left corner of the cluster's lower row, in um from the die's origin.
 
 .. list-table::
    :header-rows: 1
@@ -795,10 +795,10 @@ dense over the whole outline.
    * - ``VDD``
      - 1.60% (11.2 mV)
      - 3%
-     - Whole sign-off run of the release 1.2 layout (``runs/release.rst``),
+     - Whole sign-off run of the release 1.3 layout (``runs/release.rst``),
        on its final database
    * - ``VSS``
-     - 1.78% (12.5 mV)
+     - 1.77% (12.4 mV)
      - 3%
      - As above
 
@@ -906,8 +906,8 @@ input's driving cell, the clock port's too, into every arc.
 models. ``signoff`` rebuilds nothing, but its ``rebuilt`` check holds those
 copies equal to the ones that ``make views`` has just built, the Liberty
 figures within 1% or 0.5 ps. The committed copies were built from the
-final database of the release 1.2 layout (``runs/release.rst``, flow of
-commit db4f535), whose whole sign-off run ended SIGNOFF OPEN on the
+final database of the release 1.3 layout (``runs/release.rst``, flow of
+commit 7d253d3), whose whole sign-off run ended SIGNOFF OPEN on the
 throughput goal alone.
 ``make signoff`` copies the
 views that it builds into ``views/`` before its sign-off run, and a release

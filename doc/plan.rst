@@ -416,7 +416,12 @@ drives registers in both bands or on both sides of a macro.
 The skew target for ``clk`` is 60 ps at the slow corner, about 5% of the
 period, which ``make check-clock-final`` measures on the routed database
 together with the insertion delay. The port registers are hung near the
-mean arrival, since the port budgets count from it.
+mean arrival, since the port budgets count from it. Where the routed tree
+still leaves a port register more than 53.8 ps after the mean at SS (5 ps
+inside sign-off's bar of 5% of the period), the ECO's clock stage swaps the
+clock cells on its path to SLVT, leaf buffers first, and the last threshold
+swap then repairs the setup that this costs the input paths into those
+registers (``flow/eco_clock.tcl``).
 
 The tree's root buffers and its first split stand in the north band, on the
 macro row's upper edge, below the clock pin. Rooted at the centre of its
@@ -634,7 +639,7 @@ Timing budgets
 
 A register-to-register path at SS has 1,176 - 35 = 1,141 ps, with a 5% derate
 on cells and nets and 10% on macros. Port budgets count from the mean clock
-arrival at the port registers, which must lie within 59 ps of it.
+arrival at the registers, and the port registers must lie within 59 ps of it.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +723,11 @@ what the stages after each repair lose:
        release 1.0 the slew splits moved setup at SS by +0.2 ps; on the
        release 1.1 attempt's routing the hold ECO moved it by -0.1 ps (trial
        t12a, runs/hold-eco.rst), and by as much in the release 1.1 run.
-       The hold ECO's buffers keep this margin.
+       The hold ECO's buffers keep this margin on their estimates; the hold
+       cell trim after it takes out or speeds up each hold cell whose routed
+       path is below it, since on the release 1.3 layout one delay cell's
+       routed nets took setup from +4.90 to -44.45 ps
+       (runs/ring-drain-defects.rst).
    * - ``eco_hold_margin``
      - 10 ps
      - 5 ps at sign-off, and 5 ps for the detailed route of the hold ECO's
@@ -729,5 +738,9 @@ what the stages after each repair lose:
        again too, which cost 13.9 ps at FF in the release 1.1 attempt and
        3.8 ps in a trial on the release 1.0 routing; the slew splits cost
        5.7 ps in that trial (runs/margin.rst). The hold ECO repairs what
-       they lose. The typical corner is not timed in the flow, and its hold
-       was 2 ps above the fast corner's at sign-off.
+       they lose. The hold cell trim keeps this margin for every path of a
+       cell that it takes out or speeds up. The clock stage and the last
+       threshold swap after it route nothing but can still take hold below
+       the margin: on the release 1.3 layout they took hold at FF from
+       +8.16 to +6.13 ps. The typical corner is not timed in the flow, and its
+       hold was 2 ps above the fast corner's at sign-off.

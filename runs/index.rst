@@ -8,10 +8,11 @@ after synthesis and include the 24 macros. Hold is judged only
 after the clock tree, and overflow and DRC only after routing, so those
 columns stay empty until then. Area is the placed standard-cell and macro
 area. The routed layout picture of the latest release is ``runs/final.png``
-(the release 1.2 layout, spare clusters in orange), and
+(the release 1.3 layout, spare clusters in orange), and
 ``runs/congestion.png`` is the global-route guide density of the same build;
-``runs/release-1.2_signoff.txt`` holds report excerpts of its last stages,
-own checks and sign-off run. ``runs/trial-1.2_spares.png`` is the release 1.2
+``runs/release-1.3_signoff.txt`` holds report excerpts of its last stages,
+own checks and sign-off runs, and ``runs/release-1.2_signoff.txt`` those of
+release 1.2. ``runs/trial-1.2_spares.png`` is the release 1.2
 trial's placement with its spare clusters in orange (spares stage, inputs of
 35f9c64), and ``runs/trial-1.2_excerpts.txt`` holds short report excerpts of
 that trial and of the clock tree and global route runs x6.
@@ -707,3 +708,25 @@ excerpts of every stage and of its own checks in
      - 76,660
      -
      - `ring-drain-defects.rst <ring-drain-defects.rst>`_
+   * - first sign-off of the ring and drain guard mends
+     - 879f6a9
+     - the candidate's build with the new hold cell trim and last threshold swap, ``make signoff THREADS=8``: SIGNOFF FAIL on ``clocks``, port registers of ``clk`` up to 76.3 ps from the mean at SS against 58.8
+     - +17.97 (flow)
+     - 0
+     - +11.83 (SS), +6.23 (FF)
+     - 0
+     - 0
+     - 76,636
+     - 28,545
+     - `ring-drain-defects.rst <ring-drain-defects.rst>`_
+   * - release 1.3 layout
+     - 7d253d3
+     - the same build with the new clock stage and the last threshold swap again, ``make signoff THREADS=8``: SIGNOFF OPEN, 28 checks passed, open only on the throughput goal; own checks pass but ``check-clock-final`` (126.6 ps)
+     - +14.9 (sign-off)
+     - 0
+     - +11.8 (SS), +6.1 (FF)
+     - 0
+     - 0
+     - 76,636
+     - 28,545
+     - `release.rst <release.rst>`_

@@ -1,3 +1,134 @@
+Release 1.3
+===========
+
+Release 1.3 is the layout of the RTL with the ring-reset and drain-guard
+mends (RTL of 53e8869, runs/ring-drain-defects.rst), built by the flow of
+commit 7d253d3. Its build folder began as ``make build/kenai_wcu/final.gds
+THREADS=8`` in a clean clone at the flow inputs of 05d15d3 with an empty
+build folder on 25 December, whose stages up to the hold ECO 7d253d3 leaves
+unchanged. Then, on 25 December, ``make build/kenai_wcu/eco_trim.odb`` ran
+the new hold cell trim (15:47 to 16:08), a first ``make signoff`` at
+879f6a9 failed ``clocks`` on the port registers' clock arrivals (16:08 to
+17:37), ``make build/kenai_wcu/eco_clock.odb`` and ``make
+build/kenai_wcu/eco_last_swap.odb`` at the flow inputs of 7d253d3 ran the new
+clock stage and the last threshold swap (17:49 to 18:06; the clock stage
+twice, the first time with an aim of 8 ps inside the bar), and ``make
+signoff THREADS=8`` the final stage, the GDS, the views, the pictures, the
+whole ``signoff run --record`` and the own checks (18:08 to 19:24). A CI rehearsal of 7d253d3
+ran beside it. The stages and both sign-off runs are in
+runs/ring-drain-defects.rst (Layout).
+
+Stages after the hold ECO
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS / FF (ps)
+     - notes
+   * - hold ECO
+     - -44.45
+     - +11.83 / +8.16
+     - as built in the candidate
+   * - hold cell trim
+     - +3.91
+     - +11.83 / +8.16
+     - one delay cell taken out, one made an HB1xp67, 3 nets routed again, 0 markers, no open
+   * - clock stage
+     - -18.79
+     - +11.83 / +7.46
+     - 50 clock cells to SLVT; port registers -37.8 to +51.8 ps from the mean
+   * - last threshold swap
+     - +14.87
+     - +11.83 / +6.13
+     - 180 cells to SLVT
+   * - final, GDS, views, pictures
+     -
+     -
+     - built; 95,471 cells without fill, decap and taps
+
+``runs/final.png`` is the routed layout of this build (spare clusters in
+orange) and ``runs/congestion.png`` its global-route guide density.
+
+Sign-off
+--------
+
+The whole sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF OPEN kenai_wcu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+Everything passes but the specification's throughput goal
+``bench_one_beat_writes_per_cycle`` (0.76 against at least 2), which stands
+in ``signoff/pending``. ``lock`` compared the locked limits and passed;
+``record`` wrote 30 figures into ``runs/signoff.csv``. Timing, functional
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack
+     - hold slack
+   * - SS
+     - +14.9 ps
+     - +11.8 ps
+   * - TT
+     - +166.4 ps
+     - +11.5 ps
+   * - FF
+     - +233.5 ps
+     - +6.1 ps
+
+These meet the 10 ps of setup at SS and 5 ps of hold at every corner that
+doc/plan.rst (Sign-off margins) asks, hold at FF by 1.1 ps. LVS,
+parasitics, the router's rules (0 violations, 0 opens of 97,338 signal
+nets) and the DRC deck (0 markers on its 100 windows) pass. Worst slew
+287.9 ps at SS, 283.4 at TT, 282.4 at FF (limit 320); port registers of
+``clk`` 56.5 ps from the mean at SS, 52.5 at TT and 54.6 at FF (limit 58.8);
+IR drop 1.60% on VDD and 1.77% on VSS; power 132.4 mW at TT on the workload
+test; coverage 100% of 1,157 lines and 491 branches; mutants 30 of 30 and
+20 of 20 in control logic caught (1 proved equivalent, 3 set aside by the
+tool's rule). ``--release`` was not run: its bars allow nothing open.
+
+Own checks beside the run: floorplan (52.0% at the floorplan, 61.0%
+placed), scan (nine chains shift on the final netlist), xprop, threshold mix
+(1.03% SLVT of 95,471 cells), spares and opens (0 of 97,182 nets) pass, and
+the port slew check (85.7 ps at most, ``fl_beat[1]``). ``check-clock-final``
+fails at 126.6 ps against the own 60 ps, so ``make signoff`` ended with
+status 2. ``make drc-seeds`` has not run on this layout.
+
+Clock spread
+------------
+
+``make clock-stages`` (``reports/clock_stages.txt``), ``clk`` at SS:
+
+.. code-block:: text
+
+   stage        parasitics            earliest        1%      mean       99%    latest    spread
+   cts          placement estimate       287.0     294.9     325.1     365.8     392.6     105.6
+   grt          placement estimate       287.0     294.9     325.1     365.8     392.6     105.6
+   route        extracted                289.9     298.4     341.7     409.4     416.3     126.4
+   eco          extracted                289.9     298.4     341.7     409.4     416.3     126.4
+   eco_route    extracted                291.4     300.0     342.7     411.3     417.8     126.4
+   eco_swap     extracted                291.4     300.0     342.7     411.3     417.8     126.4
+   eco_slew     extracted                291.3     300.0     342.7     410.7     417.1     125.8
+   eco_reroute  extracted                299.9     310.7     352.8     426.0     431.1     131.2
+   eco_hold     extracted                300.0     310.7     352.8     426.1     431.2     131.2
+   eco_trim     extracted                300.0     310.7     352.8     426.1     431.2     131.2
+   eco_clock    extracted                300.0     310.7     351.4     408.6     426.5     126.6
+   eco_last_swap extracted                300.0     310.7     351.4     408.6     426.5     126.6
+   final        extracted                300.0     310.7     351.4     408.6     426.5     126.6
+
+The spare flops arrive from 301.1 to 422.6 ps, inside the spread. The
+detailed route adds 21 ps and the reroute stage 5 ps; the clock stage takes
+the 99th percentile from 426.1 to 408.6 ps. Release 1.2 read 149.8 ps and
+release 1.1 83.2 ps. The miss of the own 60 ps target stays in
+``signoff/pending``.
+
 Release 1.2
 ===========
 

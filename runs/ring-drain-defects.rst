@@ -188,8 +188,134 @@ buffer and an AND4x1 of 165.8 ps into port A's command registers
 (``cmd_beats_q``, ``cmd_addr_q``). A timing session on the final database
 with the hold ECO's extraction reads the hold paths through that cell at +74.9
 ps at FF (``u_port_a/head_valid``, ``req_ready_q``, ``read_hold``), so taking
-the cell out would leave about 17 ps of hold. The next step is a scripted ECO
-on this routed database that does so, then sign-off. Nothing of that has run.
+the cell out would leave about 17 ps of hold.
+
+Hold cell trim and last threshold swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 879f6a9 adds two stages between the hold ECO and the final stage. On
+25 December, in the candidate's build folder, ``make
+build/kenai_wcu/eco_trim.odb THREADS=8`` ran the trim (15:47 to 16:08) and
+``make signoff THREADS=8`` the last threshold swap and everything after it
+(from 16:08); the stages before them stayed as built, since their inputs did
+not change. Two earlier runs of the trim stage, with the script before its
+commit, do not count: the first judged only the cells named ``hold<number>``
+at the top level and left setup at -4.67 ps on a module's hold cell, and the
+second stopped on EST-0104, since it resized a delay cell before
+``remove_buffers``.
+
+``flow/eco_trim.tcl`` judges the 12,570 hold cells. Four lie on paths below
+the 12 ps setup margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - setup SS (ps)
+     - hold at its output (ps)
+     - delay (ps)
+     - outcome
+   * - ``hold27874`` (HB4xp67, input ``pa_req_valid``)
+     - -44.45
+     - +74.91
+     - 57.75
+     - taken out: +17.15 ps of hold left
+   * - ``u_port_b/hold28567`` (HB4xp67, input ``pb_req_addr[6]``)
+     - -4.67
+     - +79.90
+     - 138.68
+     - made an HB1xp67: setup +60.95 ps, hold +47.83 ps
+   * - ``u_port_a/hold27780`` (BUFx2)
+     - +4.69
+     - +22.45
+     - 74.41
+     - kept: no faster delay cell than a BUFx2
+   * - ``u_port_a/hold27897`` (BUFx2)
+     - +3.91
+     - +52.28
+     - 79.80
+     - kept
+
+Three nets were routed again, with 0 router markers in one attempt and 0 of
+97,182 nets open. The last threshold swap (``flow/eco.tcl`` with
+``ECO_LAST``, hold paths under 10 ps kept out) then swapped 94 cells to
+SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at SS / FF (ps)
+   * - hold ECO, routed again
+     - -44.45
+     - +11.83 / +8.16
+   * - hold cell trim, routed again
+     - +3.91
+     - +11.83 / +8.16
+   * - last threshold swap
+     - +17.97
+     - +11.83 / +6.23
+
+First sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` on that database (16:08 to 17:37) ended
+**SIGNOFF FAIL**: 27 checks passed, the goals open on the throughput goal as
+before, and ``clocks`` failed on the port registers' clock arrivals:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.076336 ns (at most 0.0588), u_port_a/wbuf_head_data[79]$_DFFE_PP_/CLK at 0.4292, mean 0.3528; 183 of 1875 port registers over
+   fail port_skew/func/TT/clk: 0.067441 ns (at most 0.0588), u_port_b/cmd_entry_low[1]$_SDFF_PN0_/CLK at 0.3359, mean 0.2685; 85 of 1875 port registers over
+   fail port_skew/func/FF/clk: 0.06323 ns (at most 0.0588), u_port_b/cmd_entry_low[1]$_SDFF_PN0_/CLK at 0.2853, mean 0.2221; 9 of 1875 port registers over
+
+Setup read +17.97 ps at SS in that run's ``slack``, which passed. The own
+checks passed but ``check-clock-final`` (131.2 ps). A listing of the
+register clock arrivals from that run's SS timing session showed all 183
+late port registers below ``clkbuf_3_3_0_clk_regs`` (174 of them below
+``clkbuf_4_7_0_clk_regs``), one eighth of the register tree, which arrives
+at 326.7 to 431.2 ps against the mean of 352.8 ps; the clock-stage table
+above shows its late end growing by 15 ps in the reroute stage. In a timing
+session on that final database with sign-off's extraction, swapping the
+clock buffers below level 4 on those registers' paths to SLVT moved the late
+end by 17 ps, and ``clkbuf_4_6_0_clk_regs`` and ``clkbuf_4_7_0_clk_regs`` as
+well by 27 ps, at a cost of 7.7 ps of setup on the input paths into port A's
+command registers.
+
+Clock stage
+~~~~~~~~~~~
+
+Commit 7d253d3 adds ``flow/eco_clock.tcl`` between the trim and the last
+threshold swap. With an aim of 8 ps inside the bar its fourth round swapped
+``clkbuf_3_3_0_clk_regs`` too and left setup at -26.72 ps before the last
+swap; the aim is now 5 ps inside the bar (53.8 ps), and that run stopped
+after three rounds:
+
+.. code-block:: text
+
+   1966 registers on port paths
+   before: mean 352.8 ps, port registers -39.2 to +76.3 ps from it, 220 later than 53.8 ps (bar 58.8 ps)
+   round 1, 43 clock cells swapped: mean 352.7 ps, port registers -39.1 to +69.2 ps from it, 179 later than 53.8 ps (bar 58.8 ps)
+   round 2, 4 clock cells swapped: mean 352.3 ps, port registers -38.7 to +61.0 ps from it, 86 later than 53.8 ps (bar 58.8 ps)
+   round 3, 3 clock cells swapped: mean 351.4 ps, port registers -37.8 to +51.8 ps from it, 0 later than 53.8 ps (bar 58.8 ps)
+
+The stage counts 1,966 registers on port paths, of which 1,868 are on
+``clk``; sign-off counts 1,875. Its first figure, 76.3 ps, equals sign-off's
+at SS. The last threshold swap then read the clock stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at SS / FF (ps)
+   * - clock stage
+     - -18.79
+     - +11.83 / +7.46
+   * - last threshold swap (180 cells)
+     - +14.87
+     - +11.83 / +6.13
 
 Own checks on the final database pass: floorplan, threshold (0.79% SLVT of
 95,472 cells), spares, opens (0 of 97,183 nets), scan (nine chains) and the
@@ -197,3 +323,42 @@ four-state simulation. ``check-clock-final`` reads 131.2 ps of spread
 (300.0 to 431.2 ps) against the own 60 ps target: 105.6 ps at the clock tree
 stage, 126.4 ps after the detailed route and 131.2 ps from the reroute stage
 on (``make clock-stages``).
+
+Sign-off
+~~~~~~~~
+
+After ``make build/kenai_wcu/eco_last_swap.odb``, ``make signoff THREADS=8``
+at the flow inputs of 7d253d3 (18:08 to 19:24) ran the final stage, the GDS,
+the views, the pictures, the whole ``signoff run --record`` and the own
+checks on the candidate's build folder. This is release 1.3 (runs/release.rst, Release
+1.3):
+
+.. code-block:: text
+
+   SIGNOFF OPEN kenai_wcu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+     - port registers from the mean, ``clk`` (ps)
+   * - SS
+     - +14.9
+     - +11.8
+     - 56.5
+   * - TT
+     - +166.4
+     - +11.5
+     - 52.5
+   * - FF
+     - +233.5
+     - +6.1
+     - 54.6
+
+Sign-off's setup and hold equal the last threshold swap's figures to 0.01
+ps. ``make signoff`` ends with status 2, from ``check-clock-final`` alone:
+the register clock pins of ``clk`` spread 126.6 ps at SS (300.0 to 426.5
+ps); the clock stage took the late end from 431.2 to 426.5 ps. Report
+excerpts are in ``runs/release-1.3_signoff.txt``.

@@ -10,14 +10,15 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of release 1.2 (macros dark, standard
+The picture is the final database of release 1.3 (macros dark, standard
 cells light, spare cell clusters orange, pins red).
 
-## Since release 1.2
+## Release 1.3
 
-The RTL of commit 53e8869 mends two defects found by driving the block at its
-ports (runs/ring-drain-defects.rst). Each has a test in the bench that fails
-on the RTL before the mend.
+Release 1.3 is the layout of the RTL of commit 53e8869, which mends two
+defects found by driving the block at its ports (runs/ring-drain-defects.rst),
+built by the flow of commit 7d253d3. Each mend has a test in the bench that
+fails on the RTL before it.
 
 - A ring reset shortly after a CONFIG write could load the reset values into
   the ring node's copies, so reads right after the reset returned STATUS
@@ -29,25 +30,44 @@ on the RTL before the mend.
   the starvation bound (L + 6 cycles). Commit beats go ahead of the row reads
   again, and the guard still holds new reads while the rows are due.
 
-The global route stage now routes every net once more after its repairs and
-fails on any overflow left, since an incremental route after the first design
-repair of the mended RTL stopped with GRT-0116. The interface's read-latency
-conditions are now counted at the pins (interface, Read latency).
+The interface's read-latency conditions are now counted at the pins
+(interface, Read latency). The flow changed in four places:
 
-The layout of this RTL is not finished. `make build/kenai_wcu/final.gds
-THREADS=8` on the flow of 05d15d3 ran from an empty build folder to the GDS
-(runs/ring-drain-defects.rst, Layout; runs/candidate-1.3_final.png and
-runs/candidate-1.3_excerpts.txt). The global route stage ended with no overflow
-and every ECO route with no router marker and no open net, and the own
-floorplan, threshold (0.79% SLVT), spare, open and scan checks pass on its
-final database. But the hold ECO put one delay cell on input `pa_req_valid`,
-and once its nets were routed, setup at SS read -44.45 ps on the flow's
-extraction (TNS -780 ps, every failing path through that cell), against
-+4.90 ps estimated before the route. Hold reads +8.16 ps at FF. No sign-off
-run has been made on it, its views are not in `views/`, and the picture at
-the top, the target table and `views/` are still those of release 1.2, the
-RTL before these mends. The clock spread on its final database is 131.2 ps
-(`make check-clock-final`).
+- The global route stage routes every net once more after its repairs and
+  fails on any overflow left, since an incremental route after the first
+  design repair of the mended RTL stopped with GRT-0116.
+- A hold cell trim after the hold ECO (`flow/eco_trim.tcl`): the hold ECO
+  put a delay cell on input `pa_req_valid` whose routed nets took setup at
+  SS to -44.45 ps while its hold paths had 74.9 ps. Each hold cell on a path
+  below the setup margin is taken out where hold keeps its margin without
+  it, or else given a faster delay cell; only the changed nets are routed
+  again.
+- A clock stage (`flow/eco_clock.tcl`): the first sign-off run of this
+  layout failed `clocks`, with port registers of `clk` up to 76.3 ps after
+  the mean clock arrival at SS against 58.8 ps, all in one eighth of the
+  register tree. The stage swaps the clock cells on the late port registers'
+  paths to SLVT, leaf buffers first, until none is more than 53.8 ps after
+  the mean; a swap needs no new wire.
+- A last threshold swap after the clock stage (`flow/eco.tcl` once more),
+  for the setup that the clock stage costs the input paths into those
+  registers.
+
+Its build folder began as `make build/kenai_wcu/final.gds THREADS=8` in a
+clean clone with an empty build folder at the flow inputs of 05d15d3, whose
+stages up to the hold ECO 7d253d3 leaves unchanged; the new stages and
+`make signoff THREADS=8` then ran on that folder at 7d253d3 (runs/release.rst,
+Release 1.3).
+
+The whole sign-off run ends **SIGNOFF OPEN**: 28 checks pass, `lock`
+judged, and the one open item is the specification's throughput goal
+`bench_one_beat_writes_per_cycle` (0.76 against 2.0), which stands in
+`signoff/pending` (Status). Only SIGNOFF PASS is signed off, so release 1.3
+is not signed off, and it has no release tag. Setup slack is +14.9 ps at SS
+and hold slack at least +6.1 ps at every corner, above the 10 ps and 5 ps
+that doc/plan.rst (Sign-off margins) asks. The own checks pass except the
+clock skew target (126.6 ps against 60), so `make signoff` ends with status
+2. The candidate's pictures before the trim stay in
+runs/candidate-1.3_final.png and runs/candidate-1.3_congestion.png.
 
 ## Release 1.2
 
@@ -123,31 +143,31 @@ setup slack was +1.7 ps at SS and hold +3.8 ps at FF, and its clock spread
 
 ## Targets and results
 
-Figures come from the release 1.2 build (runs/release.rst, Release 1.2):
-the whole `signoff run --record` of `make signoff THREADS=8` at db4f535
-(`runs/signoff.csv`, excerpt in `runs/release-1.2_signoff.txt`). Timing and
+Figures come from the release 1.3 build (runs/release.rst, Release 1.3):
+the whole `signoff run --record` of `make signoff THREADS=8` at 7d253d3
+(`runs/signoff.csv`, excerpt in `runs/release-1.3_signoff.txt`). Timing and
 power rest on the SRAM macros' typical-only views, so they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +16.9 ps at SS, +160.4 ps at TT, +229.8 ps at FF | `signoff` slack |
-| hold | met at every corner | +13.1 ps at SS, +13.4 ps at TT, +8.8 ps at FF | `signoff` slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +14.9 ps at SS, +166.4 ps at TT, +233.5 ps at FF | `signoff` slack |
+| hold | met at every corner | +11.8 ps at SS, +11.5 ps at TT, +6.1 ps at FF | `signoff` slack |
 | throughput, full-mask writes of 1 to 4 beats | one beat per cycle on each port, 2.0 in all, at any `INFLIGHT_ENTRIES` (goal `bench_one_beat_writes_per_cycle`) | **missed**: 0.76 for one beat in the sign-off run; 2.000 for 4-beat lines, 1.760, 1.333 and 0.760 for 3, 2 and 1 beats at 5 entries; 1.253 to 0.440 at 3 entries (RTL of 039fdb9) | `signoff` goals, bench `+test=workload`; runs/entries.rst |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7, RTL and final netlist | bench, gatesim, runs/latency.rst |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, gatesim |
 | coverage | 90% of lines and branches | 100% of 1,157 lines and 100% of 491 branches | `signoff` coverage |
 | mutants | | 30 of 30 caught, 20 of 20 in control logic (1 proved equivalent, 3 set aside by the tool's rule) | `signoff` mutants |
-| cells | about 50,000 (ceiling 100,000) | 76,675 after synthesis; 94,837 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
-| starting utilization | 52% | 52.1% in the frozen outline, 60.8% placed at the end | `make check-floorplan-final` |
+| cells | about 50,000 (ceiling 100,000) | 76,636 after synthesis; 95,471 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
+| starting utilization | 52% | 52.0% in the frozen outline, 61.0% placed at the end | `make check-floorplan-final` |
 | die area | 47,788 um2 at most | 47,787 um2 (308.88 x 154.71 um) | `signoff` goals |
-| SLVT share | at most 32% of cells | 0.87% | `make check-vt-final` |
+| SLVT share | at most 32% of cells | 1.03% | `make check-vt-final` |
 | routing | no overflow, no DRC | no global-route overflow; no router marker, open or rule violation; the deck's 100 windows clean | `signoff` routing and drc |
 | LVS | clean | passes | `signoff` lvs |
-| static IR drop | at most 3% per rail | 1.60% VDD, 1.78% VSS | `signoff` ir |
-| power | | 132.6 mW at TT on the workload test | `signoff` power |
-| slew | 320 ps at most | no pin over; worst 290.7 ps at SS, 270.3 at TT, 275.9 at FF; output ports 85.7 ps at most | `signoff` electrical, `make check-port-slew` |
+| static IR drop | at most 3% per rail | 1.60% VDD, 1.77% VSS | `signoff` ir |
+| power | | 132.4 mW at TT on the workload test | `signoff` power |
+| slew | 320 ps at most | no pin over; worst 287.9 ps at SS, 283.4 at TT, 282.4 at FF; output ports 85.7 ps at most | `signoff` electrical, `make check-port-slew` |
 | port buffers | a buffer at each port that switches | every port | `signoff` electrical |
-| clock skew | 60 ps target at SS (own) | **missed**: register clock pins spread 149.8 ps at SS (insertion 324.2 to 474.0 ps; 120.1 ps without the spare flops); port registers within 57.3 ps of the mean (at most 58.8) | `make check-clock-final`, `signoff` clocks |
+| clock skew | 60 ps target at SS (own) | **missed**: register clock pins spread 126.6 ps at SS (insertion 300.0 to 426.5 ps, spare flops inside it); port registers within 56.5 ps of the mean at SS, 52.5 at TT and 54.6 at FF (at most 58.8) | `make check-clock-final`, `signoff` clocks |
 | scan | nine chains shift | all nine chains shift on the final netlist | `make check-scan-final` |
 | signoff | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks passed, `lock` judged, open only on the throughput goal | `signoff run --record` |
 
@@ -259,12 +279,11 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 
 ## Status
 
-Release 1.2 (layout of the flow of db4f535, RTL of ae40945) ends SIGNOFF
-OPEN on the specification's throughput goal alone, so it is not signed off;
-release 1.1 (44502c2) is the last release whose sign-off run ends SIGNOFF
-PASS, as release 1.0's (3f77cfa) did. The RTL of 53e8869, with the ring and
-drain guard mends, has a candidate layout whose setup is missed after the
-hold ECO and which has no sign-off run (Since release 1.2). RTL freeze was declared at the RTL of
+Release 1.3 (layout of the flow of 7d253d3, RTL of 53e8869) ends SIGNOFF
+OPEN on the specification's throughput goal alone, as release 1.2 (flow of
+db4f535, RTL of ae40945) did, so neither is signed off; release 1.1
+(44502c2) is the last release whose sign-off run ends SIGNOFF PASS, as
+release 1.0's (3f77cfa) did. RTL freeze was declared at the RTL of
 commit 9842c2b. The RTL changes since then are three from the rtl check of
 `signoff` (runs/closure.rst, RTL pairing), the four port mends of
 ae40945 (runs/port-defects.rst) and the two mends of 53e8869
@@ -278,10 +297,13 @@ thresholds, buffers the ports, repairs design rules, setup and hold,
 routes the changed nets and their neighbours again, swaps thresholds once
 more, puts a buffer halfway along each net still within 10% of the slew
 limit, routing only the split nets again, routes every open net and every
-net of the clock rule again at the default width, and last repairs hold at
-both corners on the extracted wires, routing only the nets that it changed
-(runs/eco.rst, runs/slew-split.rst, runs/port-defects.rst,
-runs/hold-eco.rst). When an ECO's detailed route stops on a pin without
+net of the clock rule again at the default width, repairs hold at both
+corners on the extracted wires, routing only the nets that it changed,
+takes out or speeds up the hold cells on paths below the setup margin,
+swaps to SLVT the clock cells of port registers late against the mean clock
+arrival, and last swaps thresholds once more for setup (runs/eco.rst,
+runs/slew-split.rst, runs/port-defects.rst, runs/hold-eco.rst,
+runs/ring-drain-defects.rst). When an ECO's detailed route stops on a pin without
 access (DRT-1231), the make rule starts it again with that cell's
 surroundings cleared, and the fourth attempt routes every signal net again.
 
@@ -289,29 +311,43 @@ surroundings cleared, and the fourth attempt routes every signal net again.
 the project's own clock skew target.
 Open, and weaknesses, with their causes:
 
-- Clock skew (own target): 149.8 ps at SS in release 1.2 (120.1 ps without
-  the 124 spare flops), 83.2 ps in release 1.1 and 109.5 ps in release 1.0,
-  against 60 ps (`make check-clock-final` fails). In release 1.2 the spread
-  is 96.5 ps at the clock tree stage, grows 43 ps at the detailed route and
-  10 ps where the reroute stage takes the register tree's upper nets off the
-  double-width rule, and the latest pins are spare flops (runs/release.rst,
-  Release 1.2). Eight attempts at the clock tree stage and one after routing
-  are recorded in runs/clock-skew.rst. The miss stands in `signoff/pending`
-  under the key `flow:check-clock-final`. `signoff` reads a key that is not
-  one of its own configurations as the project's and judges nothing under
-  it; a row under its `clocks` check would fail, since that check passes
-  (port skew 57.3 ps against 58.8).
+- Clock skew (own target): 126.6 ps at SS in release 1.3, 149.8 ps in
+  release 1.2, 83.2 ps in release 1.1 and 109.5 ps in release 1.0, against
+  60 ps (`make check-clock-final` fails). In release 1.3 the spread is 105.6
+  ps at the clock tree stage, grows 21 ps at the detailed route and 5 ps
+  where the reroute stage takes the register tree's upper nets off the
+  double-width rule (runs/release.rst, Release 1.3). Eight attempts at the
+  clock tree stage and one after routing are recorded in
+  runs/clock-skew.rst. The miss stands in `signoff/pending` under the key
+  `flow:check-clock-final`. `signoff` reads a key that is not one of its
+  own configurations as the project's and judges nothing under it; a row
+  under its `clocks` check would fail, since that check passes.
+- Port skew: sign-off's bar for the port registers of `clk` (58.8 ps from
+  the mean) is met in release 1.3 with 2.3 ps left at SS (56.5 ps), 6.3 at TT
+  and 4.2 at FF, and only through the clock stage, which swaps clock
+  buffers on the late registers' paths after routing. The tree itself left
+  one eighth of the register tree up to 76.3 ps late at SS; the clock tree
+  stage does not aim at the port registers' spread. The clock stage works
+  at SS alone and counts 1,966 port registers where sign-off counts 1,875.
+- Hold at FF is +6.1 ps in release 1.3, 1.1 ps above the 5 ps of
+  doc/plan.rst, after the last threshold swap took it from +7.46 ps; that
+  swap keeps out only the cells on each endpoint's worst hold path under
+  10 ps.
 - The clock rule (`flow/clock_rule.tcl`) is still assigned at the global
   route and taken off again by the reroute stage, because its wires break
   the deck's M5 rules; dropping it at the global route needs the whole
   route again, which has not run. `flow/eco_route.tcl` and
   `flow/eco_droute.tcl` name the slew splits as the hold ECO's source and
-  list the stages that use the detailed route without the reroute stage,
-  since editing them would make every ECO stage run again. The reroute
-  stage's guide step repeats the five lines that the routing ECO and the
-  slew splits already share in copies (`duplicates`), for the same reason.
+  list the stages that use the detailed route without the reroute stage and
+  the trim, and `flow/eco.tcl` says that it runs twice where it now runs
+  three times, since editing them would make every ECO stage run again. The
+  reroute stage's guide step and the trim's net listing, legalization and
+  guide step repeat lines that the routing ECO and the slew splits already
+  share in copies, and the clock stage repeats the threshold swap's session
+  start and its write onto a fresh copy of the routed database
+  (`duplicates`), for the same reason.
 - The router reports design rules, not opens; `scripts/check_opens.py`
-  checks the reroute stage, the hold ECO and the final database, but not
+  checks the reroute stage, the hold ECO, the trim and the final database, but not
   the routing ECO, the slew splits or the metal-only ECO, whose opens are
   found only by the reroute stage or by sign-off.
 - ECO routes: in the release 1.2 candidate the routing ECO and the slew
@@ -319,27 +355,25 @@ Open, and weaknesses, with their causes:
   each time on another flop, so the fourth attempt routed every signal net
   again (about 35 minutes each); the hold ECO needed a second attempt.
   Clearing only the named cell's surroundings does not reach the next pin.
-- The flow's own figures after the hold ECO were 1.2 ps (setup) and 1.7 ps
-  (hold) under sign-off's at SS in release 1.2, where release 1.1's agreed
-  to 0.01 ps; the cause was not traced.
-- `make signoff` at db4f535 ended its port slew check before it read
-  anything (`link_design` needs the technology and cell abstracts); the
-  check, with those read, was run by hand on the same sign-off output and
-  passes (85.7 ps at most).
-- The DRC deck has read 205 of the die's 496 windows of the release 1.2
-  layout, with no marker: the sign-off run's default draw and seeds 1 and 2
-  of `make drc-seeds` (runs/drc-windows.rst). The other 291 have not been
-  read.
+  In release 1.3 the slew splits needed a second attempt and every other
+  ECO route one.
+- The flow's own figures after the last threshold swap equal sign-off's
+  to 0.01 ps in release 1.3; in release 1.2 they were 1.2 ps (setup) and
+  1.7 ps (hold) under sign-off's at SS, and the cause was not traced.
+- The DRC deck has read 100 of the die's 496 windows of the release 1.3
+  layout (the sign-off run's default draw), with no marker; `make
+  drc-seeds` has not run on it. On release 1.2 it read 205 windows
+  (runs/drc-windows.rst).
 - Spare flops: all 124 are on `clk`; a fix in the `ring_clk` domain has no
-  spare flop on its clock. They are the latest pins of the clock tree
-  (clusters c11 and c08, up to 96 ps after the register mean).
+  spare flop on its clock. In release 1.3 they arrive 50.3 ps before to
+  71.2 ps after the register mean.
 - Two builds repeated every stage from synthesis to the slew splits in
-  release 1.1 (runs/release.rst). Release 1.2's stages were built once; its
-  reroute stage ran twice at once in the same folder by mistake, and the
-  database left passed the open check.
-- The cell count is 76,675 against about 50,000, mostly in the two ports
+  release 1.1 (runs/release.rst). The stages of releases 1.2 and 1.3 were
+  built once; release 1.2's reroute stage ran twice at once in the same
+  folder by mistake, and the database left passed the open check.
+- The cell count is 76,636 against about 50,000, mostly in the two ports
   (runs/entries.rst).
-- Mutants: in the release 1.2 run 1 mutant was proved equivalent and 3 in
+- Mutants: in the release 1.3 run 1 mutant was proved equivalent and 3 in
   control logic were set aside by the tool's rule without a proof (by the
   tool's note, each changes only a RAM's idle pins, unused reads, the order
   of words or scan mode); they were not read further.
@@ -400,7 +434,7 @@ Open, and weaknesses, with their causes:
   run on the layout of the mended RTL.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
-- CI took 32.3 minutes in a rehearsal on a clean clone of b57a53a with an
-  empty HOME, beside the candidate's final checks (mutants 30 of 30 caught,
+- CI took 32.0 minutes in a rehearsal on a clean clone of 7d253d3 with an
+  empty HOME, beside the release 1.3 sign-off run (mutants 30 of 30 caught,
   20 of 20 in control logic), and 17.3 minutes on f49c759 alone on the
   machine.
