@@ -51,3 +51,26 @@ marker in any. The other 291 windows have not been read. Seeds 3 to 40 have
 not run; with a fifth of the windows a draw, k draws leave about
 496 x 0.8^k windows unread, so some 28 draws are needed to read the whole
 die, about 20 minutes each at 3 to 4 jobs on this layout.
+
+Release 1.3
+-----------
+
+On the release 1.3 layout (runs/release.rst, Release 1.3), on 25 December:
+``signoff run --only drc --seed N -j 4`` for seeds 1 and 2, each in its own
+folder (880 s and 917 s of the check; seed 1 ran by hand after a first
+``make drc-seeds DRC_SEEDS="1 2"`` left its folder locked when it was
+stopped), then ``scripts/drc_windows`` over those two folders and the whole
+sign-off run's (default draw):
+
+.. code-block:: text
+
+   build/signoff/full: status pass, 0 markers, 100 windows, 100 new, union 100 of 496
+   build/signoff/drc_seed_1: status pass, 0 markers, 100 windows, 57 new, union 157 of 496
+   build/signoff/drc_seed_2: status pass, 0 markers, 100 windows, 48 new, union 205 of 496
+   union: 205 of 496 windows (41.3%)
+   not read: 291 windows
+
+The deck read 205 windows of this layout, as many as on release 1.2, with no
+marker in any; whether they are the same windows was not compared. The
+other 291 windows have not been read.
+

@@ -99,7 +99,8 @@ placed), scan (nine chains shift on the final netlist), xprop, threshold mix
 (1.03% SLVT of 95,471 cells), spares and opens (0 of 97,182 nets) pass, and
 the port slew check (85.7 ps at most, ``fl_beat[1]``). ``check-clock-final``
 fails at 126.6 ps against the own 60 ps, so ``make signoff`` ended with
-status 2. ``make drc-seeds`` has not run on this layout.
+status 2. Seeds 1 and 2 of the DRC deck's draws read 105 further windows
+with no marker, 205 of 496 in all (runs/drc-windows.rst, Release 1.3).
 
 Clock spread
 ------------

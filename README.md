@@ -360,10 +360,9 @@ Open, and weaknesses, with their causes:
 - The flow's own figures after the last threshold swap equal sign-off's
   to 0.01 ps in release 1.3; in release 1.2 they were 1.2 ps (setup) and
   1.7 ps (hold) under sign-off's at SS, and the cause was not traced.
-- The DRC deck has read 100 of the die's 496 windows of the release 1.3
-  layout (the sign-off run's default draw), with no marker; `make
-  drc-seeds` has not run on it. On release 1.2 it read 205 windows
-  (runs/drc-windows.rst).
+- The DRC deck has read 205 of the die's 496 windows of the release 1.3
+  layout, with no marker: the sign-off run's default draw and seeds 1 and 2
+  (runs/drc-windows.rst, Release 1.3). The other 291 have not been read.
 - Spare flops: all 124 are on `clk`; a fix in the `ring_clk` domain has no
   spare flop on its clock. In release 1.3 they arrive 50.3 ps before to
   71.2 ps after the register mean.
@@ -435,6 +434,6 @@ Open, and weaknesses, with their causes:
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
 - CI took 32.0 minutes in a rehearsal on a clean clone of 7d253d3 with an
-  empty HOME, beside the release 1.3 sign-off run (mutants 30 of 30 caught,
-  20 of 20 in control logic), and 17.3 minutes on f49c759 alone on the
-  machine.
+  empty HOME, beside the release 1.3 sign-off run, and 33.2 minutes on
+  3248ba2 beside the DRC draws (each time mutants 30 of 30 caught, 20 of 20
+  in control logic), and 17.3 minutes on f49c759 alone on the machine.
