@@ -719,6 +719,17 @@ excerpts of every stage and of its own checks in
      - 76,636
      - 28,545
      - `ring-drain-defects.rst <ring-drain-defects.rst>`_
+   * - clock stage with an aim of 8 ps inside the bar
+     - 879f6a9 and the clock stage before 7d253d3
+     - ``make build/kenai_wcu/eco_clock.odb`` on the trimmed database: four rounds, 63 clock cells to SLVT including ``clkbuf_3_3_0_clk_regs``, port registers -36.8 to +46.7 ps from the mean; setup fell to -26.72 ps, so the aim became 5 ps
+     - -26.72 (flow, before the last swap)
+     - -209.04
+     - +11.95 (SS), +7.46 (FF)
+     - 0
+     - 0
+     - 76,636
+     - 28,545
+     - `ring-drain-defects.rst <ring-drain-defects.rst>`_
    * - release 1.3 layout
      - 7d253d3
      - the same build with the new clock stage and the last threshold swap again, ``make signoff THREADS=8``: SIGNOFF OPEN, 28 checks passed, open only on the throughput goal; own checks pass but ``check-clock-final`` (126.6 ps)
@@ -730,3 +741,14 @@ excerpts of every stage and of its own checks in
      - 76,636
      - 28,545
      - `release.rst <release.rst>`_
+   * - DRC draws on the release 1.3 layout
+     - 7d253d3
+     - ``signoff run --only drc`` with seeds 1 and 2: 0 markers; with the sign-off run's draw, 205 of 496 windows read
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `drc-windows.rst <drc-windows.rst>`_
