@@ -115,6 +115,7 @@ module kenai_wcu #(
     wire [1:0]   a_cmd_beats;
     wire [2:0]   a_cmd_entry;
     wire         a_cmd_grant;
+    wire         a_cmd_held;
     wire         a_beat_valid;
     wire [2:0]   a_beat_bank;
     wire [2:0]   a_beat_entry;
@@ -132,6 +133,7 @@ module kenai_wcu #(
     wire [1:0]   b_cmd_beats;
     wire [2:0]   b_cmd_entry;
     wire         b_cmd_grant;
+    wire         b_cmd_held;
     wire         b_beat_valid;
     wire [2:0]   b_beat_bank;
     wire [2:0]   b_beat_entry;
@@ -314,6 +316,7 @@ module kenai_wcu #(
         .cmd_beats         (a_cmd_beats),
         .cmd_entry         (a_cmd_entry),
         .cmd_grant         (a_cmd_grant),
+        .cmd_held          (a_cmd_held),
         .beat_valid        (a_beat_valid),
         .beat_bank         (a_beat_bank),
         .beat_entry        (a_beat_entry),
@@ -391,6 +394,7 @@ module kenai_wcu #(
         .cmd_beats         (b_cmd_beats),
         .cmd_entry         (b_cmd_entry),
         .cmd_grant         (b_cmd_grant),
+        .cmd_held          (b_cmd_held),
         .beat_valid        (b_beat_valid),
         .beat_bank         (b_beat_bank),
         .beat_entry        (b_beat_entry),
@@ -462,6 +466,7 @@ module kenai_wcu #(
         .a_cmd_beats       (a_cmd_beats),
         .a_cmd_entry       (a_cmd_entry),
         .a_cmd_grant       (a_cmd_grant),
+        .a_cmd_held        (a_cmd_held),
         .a_beat_index      (a_beat_index),
         .a_beat_last       (a_beat_last),
         .a_beat_partial    (a_beat_partial),
@@ -475,6 +480,7 @@ module kenai_wcu #(
         .b_cmd_beats       (b_cmd_beats),
         .b_cmd_entry       (b_cmd_entry),
         .b_cmd_grant       (b_cmd_grant),
+        .b_cmd_held        (b_cmd_held),
         .b_beat_index      (b_beat_index),
         .b_beat_last       (b_beat_last),
         .b_beat_partial    (b_beat_partial),

@@ -35,6 +35,7 @@ module wcu_port #(
     output wire [1:0]                   cmd_beats,
     output wire [2:0]                   cmd_entry,
     input  wire                         cmd_grant,
+    input  wire                         cmd_held,
 
     // beat bus
     output wire                         beat_valid,
@@ -409,10 +410,12 @@ module wcu_port #(
                 end
             end
 
-            // a header that was offered and not taken yields the next cycle, so a bank
-            // that holds off headers for long does not stop this port's reads elsewhere
+            // a header that was offered and not taken because its bank holds headers
+            // off yields the next cycle, so that bank does not stop this port's reads
+            // elsewhere; one refused only for the lookup slot or the other port's turn
+            // is offered again, so the port's own reads cannot keep it out
             wire header_any = |header_ready;
-            wire header_first = (header_wait >= header_limit) & ~(~granted & header_command);
+            wire header_first = (header_wait >= header_limit) & ~(~granted & header_command & cmd_held);
             wire choose_read = read_offer & ~(header_first & header_any);
             wire choose_header = ~choose_read & header_any;
 

@@ -10,6 +10,7 @@ module wcu_req_xbar (
     input  wire [1:0]        a_cmd_beats,
     input  wire [2:0]        a_cmd_entry,
     output wire              a_cmd_grant,
+    output wire              a_cmd_held,
     input  wire [1:0]        a_beat_index,
     input  wire              a_beat_last,
     input  wire              a_beat_partial,
@@ -24,6 +25,7 @@ module wcu_req_xbar (
     input  wire [1:0]        b_cmd_beats,
     input  wire [2:0]        b_cmd_entry,
     output wire              b_cmd_grant,
+    output wire              b_cmd_held,
     input  wire [1:0]        b_beat_index,
     input  wire              b_beat_last,
     input  wire              b_beat_partial,
@@ -64,6 +66,12 @@ module wcu_req_xbar (
 
     assign a_cmd_grant = |grant_a;
     assign b_cmd_grant = |grant_b;
+
+    // a header offered to a bank that holds headers off (an open or waiting
+    // commit, a header in its station or lookup); a header refused only for
+    // the lookup slot or the other port's turn is not held
+    assign a_cmd_held = a_cmd_write & |(a_here & ~bank_header_ok);
+    assign b_cmd_held = b_cmd_write & |(b_here & ~bank_header_ok);
     assign a_beat_take = |bank_take_a;
     assign b_beat_take = |bank_take_b;
     assign host_pending = a_here | b_here;
