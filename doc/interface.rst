@@ -371,11 +371,7 @@ cycles, a commit of four partial beats keeps the next header out for 15
 cycles, and a write behind the other port's older write of the line waits 4
 cycles more. The entries of both ports hold at most 2 x ``INFLIGHT_ENTRIES``
 writes, so 19 cycles for each covers the last commit. Requests in that time
-can hold commits back for much longer. One-beat and two-beat reads of a bank
-from the write's own port keep its header to that bank out for as long as
-they last, and because a port offers its headers lowest entry first, that
-header also holds back the port's headers to the other banks. Once every
-commit is written no header waits, so neither the starvation guard nor
+can hold commits back for much longer. Once every commit is written no header waits, so neither the starvation guard nor
 header_limit can delay the read.
 
 A read is delayed by the following:
@@ -420,10 +416,12 @@ conflict-free read taken in the first cycle that ready is high again has its
 first beat right after the previous read's last beat.
 
 A write whose entry has been ready to go to its bank for the number of cycles
-set in CONFIG header_limit takes priority over its port's reads. One-beat and
-two-beat reads of its own bank still keep it out for as long as they last,
-because the bank refuses the header in the cycle after each such read and the
-header then yields to the next read.
+set in CONFIG header_limit takes priority over its port's reads, whatever
+their length and bank. A header that the bank refuses for the lookup slot or
+the other port's turn is offered again in the next cycle. While the bank holds
+headers off (a commit open or waiting for a drain, or another header in its
+station or lookup), the port offers a waiting read in the cycle after each
+refusal, so that bank does not stop the port's reads to other banks.
 
 Starvation guard
 ~~~~~~~~~~~~~~~~
@@ -812,8 +810,7 @@ a multiple of four hold no register.
    * - CONFIG
      - 7:4
      - header_limit, reset 8. Cycles a write waits before it takes priority
-       over its port's reads. One-beat and two-beat reads of the write's own
-       bank still keep it out (see `Read latency`_).
+       over its port's reads.
    * - CONFIG
      - 11:8
      - beat_limit, reset 8. Cycles a write beat waits before its bank takes

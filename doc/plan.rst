@@ -241,9 +241,12 @@ given in the interface document (Write data, Read latency).
 The header of a full entry is offered from the third cycle after the entry
 fills, which is the tracker's latency, and only when the tracker shows no
 older entry of its line in the other port. Reads have priority on the command
-bus, but a header that was offered and refused yields the next cycle to a
-read, and a header that has waited CONFIG header_limit cycles goes ahead of
-reads. The bank looks the header up (hit, else an invalid way, else a clean
+bus, and a header that has waited CONFIG header_limit cycles goes ahead of
+reads. The request crossbar tells the port when a refused header's bank has
+``header_ok`` low (``cmd_held``). Only then does the header yield the next
+cycle to a read, so a bank that holds headers off does not stop the port's
+reads to other banks. A header refused for the lookup slot or the other
+port's turn is offered again at once. The bank looks the header up (hit, else an invalid way, else a clean
 way, way 0 first) and then accepts the entry. ``header_ok`` is low from the
 edge at which a write header enters the command station, through its lookup,
 while a commit is open or waiting, and during the initialization sweep.

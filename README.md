@@ -403,14 +403,6 @@ Open, and weaknesses, with their causes:
   condition and none missed cycle 7, the latest late read coming 131 cycles
   after its last answer). No bank-local bound exists: in that sweep reads were
   late with every write to their bank answered up to 877 cycles before.
-- Header hold-off (RTL, not mended): a port's one-beat and two-beat reads of a
-  bank keep that port's write header to the bank out for as long as they
-  last, whatever header_limit is, because the bank refuses the header in the
-  cycle after each read and the header then yields. Because a port offers its
-  headers lowest entry first, its headers to other banks wait too. In the
-  trial sweep 600 one-beat reads held a write for about 1,200 cycles. The
-  interface states this (Read latency, and header_limit in CONFIG); the RTL
-  was not changed for it.
 - The latency test waits 191 cycles after the last write answer before its
   conflict-free reads and checks the span, with 38 x 5 written into the bench
   for the default of 5 entries, so a build with other entries needs that
