@@ -357,7 +357,11 @@ following hold in its handshake cycle:
   cycles before, and every earlier read of the bank has had its last beat.
 - Every write that either port took before the handshake cycle has been
   answered, and neither port took a request in the 38 x ``INFLIGHT_ENTRIES``
-  cycles after the last of those answers (190 at the default of 5).
+  cycles after the last of those answers (190 at the default of 5). One
+  write of the read's line may follow that time as the only request of either
+  port before the read, if it was taken 9 or more cycles and answered 3 or
+  more cycles before the handshake (13 or more at beat_limit 1 when a beat of
+  the write is partial).
 - No drain is running (``fl_req`` low and no waiting commit).
 - No earlier request of its port is waiting, no earlier read of the port has a
   beat in cycle 7 or later, and no write or ERROR answer of the port has been

@@ -403,6 +403,19 @@ Open, and weaknesses, with their causes:
   condition and none missed cycle 7, the latest late read coming 131 cycles
   after its last answer). No bank-local bound exists: in that sweep reads were
   late with every write to their bank answered up to 877 cycles before.
+- Forwarded reads (interface, Read latency): the condition for one write of
+  the read's line before the read rests on a trial sweep outside the bench on
+  the RTL of 84683bf, not on a proof. It ran 970,752 reads (one write of 1 to
+  4 beats from either port, full or partial masks, beats sent at once or held
+  8 to 20 cycles, then a read of 1 to 4 beats from either port 0 to 25
+  cycles after the answer) at beat_limit 1, 2, 8 and 15, header_limit 1, 8
+  and 15, and 5 and 3 entries. From 3 cycles after the answer every read had
+  its first beat in cycle 7, and forwarded reads came up to 12 cycles after
+  it. At beat_limit 1 after partial writes, reads were late up to 12 cycles
+  after the answer, so there the condition holds no forwarded read of such a
+  write. Not swept: other traffic, drains, writes that mix full and partial
+  beats, an earlier write of the line from the other port, and each bank in
+  turn.
 - The latency test waits 191 cycles after the last write answer before its
   conflict-free reads and checks the span, with 38 x 5 written into the bench
   for the default of 5 entries, so a build with other entries needs that
