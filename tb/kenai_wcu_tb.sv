@@ -3088,6 +3088,147 @@ module kenai_wcu_tb;
     ring_wait(10);
   endtask
 
+  // header priority over the port's reads
+  localparam int PRIORITY_STREAM = 300;
+
+  // The read becomes the head of port B's input stage when the write ahead
+  // of it takes its entry, at least two cycles before that write's answer.
+  // Its bank is idle, so its first beat comes at most 7 cycles later, as for
+  // a read without conflict taken then, and one lost lookup slot adds two.
+  localparam int FAR_READ_BOUND = 7;
+
+  // Port A writes line P of bank X in cycle 0 and streams reads of other
+  // lines of the bank from cycle 1. Port B writes P in cycles 10 and 11 with
+  // disjoint masks and reads a line of bank Y in cycle 12. Port B's second
+  // write takes its entry only once its first has been written into the
+  // bank, and that one waits for port A's older write of P, so both wait on
+  // port A's header getting ahead of the stream.
+  task automatic priority_case(int bank, int other, int beats, output longint answer, output longint first_beat,
+                               output longint stream_last, output string problem);
+    logic [25:0] target = line_addr(50, 12, bank);
+    longint zero = cycle + 4;
+    host_req own;
+    host_req first;
+    host_req second;
+    host_req far;
+    int n = 0;
+    answer = -1;
+    first_beat = -1;
+    stream_last = -1;
+    problem = "";
+
+    own = make_req(0, OP_WRITE, target, 1);
+    own.not_before = zero - 1;
+    first = make_req(1, OP_WRITE, target, 1);
+    first.mask[0] = 16'h00ff;
+    first.not_before = zero + 9;
+    second = make_req(1, OP_WRITE, target, 1);
+    second.mask[0] = 16'hff00;
+    second.not_before = zero + 10;
+    far = make_req(1, OP_READ, line_addr(51, 13, other), 1);
+    far.not_before = zero + 11;
+    issue(own);
+    issue(first);
+    issue(second);
+    issue(far);
+
+    // reads taken as soon as pa_req_ready allows
+    while (cycle < zero + PRIORITY_STREAM) begin
+      while (req_q[0].size() < 2) begin
+        void'(read_line(0, line_addr(51, 13 + n % 4, bank), beats));
+        n++;
+      end
+      step(1);
+    end
+    req_q[0].delete();
+    stream_last = last_accept[0] - zero;
+    wait_idle(3000);
+
+    if (own.t_req != zero)
+      problem = $sformatf("port A's write taken in cycle %0d, planned 0", own.t_req - zero);
+    else if (first.t_req != zero + 10 || second.t_req != zero + 11 || far.t_req != zero + 12)
+      problem = $sformatf("port B's requests taken in cycles %0d, %0d and %0d, planned 10, 11 and 12",
+                          first.t_req - zero, second.t_req - zero, far.t_req - zero);
+    else begin
+      answer = second.t_done - zero;
+      first_beat = far.t_first - zero;
+    end
+
+    // merged line back through the model
+    void'(read_line(1, target, 1));
+    wait_idle(200);
+    step(30);
+  endtask
+
+  task automatic header_priority();
+    int bad = 0;
+    int cases = 0;
+    fl_req = 1'b0;
+    fl_ready_force = 1;
+
+    // about 23000 cycles
+    cycle_limit = cycle + 60000;
+
+    // resident lines of every bank
+    for (int bank = 0; bank < 8; bank++)
+      for (int k = 0; k < 4; k++) void'(write_line(k % 2, line_addr(51, 13 + k, bank), 4));
+    wait_idle(1000);
+    step(30);
+
+    for (int limit = 1; limit <= 15; limit++) begin
+      int bank = (limit - 1) % 8;
+      int other = (bank + 4) % 8;
+      // Port B's second write takes its entry once port A's commit of the
+      // line and then port B's first have been written. Port A's header is
+      // ready two cycles after its answer in cycle 3 and, once it has waited
+      // header_limit cycles, loses at most one lookup slot (two cycles) to
+      // the reads. Each commit then takes at most 19 cycles without other
+      // traffic, the reads hold its beat at most beat_limit + 5 more, and the
+      // answer comes within 4 cycles of the release of the entry.
+      int bound = 3 + 2 + limit + 2 + 2 * (19 + 8 + 5) + 4;
+      string answers = "";
+      string reads = "";
+      ring_write(REG_CONFIG, (32'(limit) << 4) | 32'h801);
+      ring_wait(10);
+      for (int beats = 1; beats <= 4; beats++) begin
+        longint answer;
+        longint first_beat;
+        longint stream_last;
+        string problem;
+        string what = $sformatf("header_limit %0d, %0d-beat reads of bank %0d", limit, beats, bank);
+        priority_case(bank, other, beats, answer, first_beat, stream_last, problem);
+        cases++;
+        answers = {answers, $sformatf(" %0d", answer)};
+        reads = {reads, $sformatf(" %0d", first_beat)};
+        if (problem == "" && stream_last <= bound)
+          problem = $sformatf("read stream took its last read in cycle %0d, not after the bound %0d", stream_last, bound);
+        if (problem != "") begin
+          bad++;
+          if (bad <= 4) fail({what, ": ", problem});
+          continue;
+        end
+        if (answer > bound) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("%s: port B's second write of the line answered in cycle %0d, bound %0d (stream of reads to cycle %0d)",
+                           what, answer, bound, stream_last));
+        end else if (first_beat > answer + FAR_READ_BOUND) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("%s: port B's read of bank %0d has its first beat in cycle %0d, %0d after its write's answer, bound %0d",
+                           what, other, first_beat, first_beat - answer, FAR_READ_BOUND));
+        end
+      end
+      $display("header_limit %0d: port B's second write answered in cycles%s, its read's first beat in cycles%s (reads of 1 to 4 beats, bound %0d)",
+               limit, answers, reads, bound);
+    end
+    if (bad > 0)
+      fail($sformatf("header priority: %0d of %0d cases failed", bad, cases));
+    ring_write(REG_CONFIG, CONFIG_RESET);
+    ring_wait(10);
+    fl_ready_force = -1;
+  endtask
+
   task automatic test_starve();
     host_req r;
     host_req w;
@@ -3170,6 +3311,7 @@ module kenai_wcu_tb;
     end
     reuse_sweep();
     guard_bound();
+    header_priority();
     final_checks(16);
   endtask
 
