@@ -3229,6 +3229,127 @@ module kenai_wcu_tb;
     fl_ready_force = -1;
   endtask
 
+  localparam int YIELD_READS = 6;
+  localparam int YIELD_SPACING = 16;
+  localparam int YIELD_HOLD = 240;
+
+  // The reads are 16 cycles apart, so bank Y has no other request. A header
+  // refused by a bank that holds headers off yields the next cycle, so a read
+  // loses at most one lookup slot to it, two cycles on top of the 7 of a read
+  // without conflict.
+  localparam int YIELD_READ_BOUND = 9;
+
+  // Port B writes a third line into a set of bank X whose two ways are dirty,
+  // which makes a waiting commit. Its drain cannot end while the back end
+  // takes no beat, so the bank holds every header off. Port A then has a
+  // ready header to bank X that has waited header_limit cycles when it reads
+  // lines of bank Y, one at a time.
+  task automatic yield_case(int bank, int other, int set, int beats, int limit,
+                            output int worst, output int served, output string problem);
+    host_req stuck;
+    host_req held;
+    host_req reads[$];
+    longint release_at;
+    worst = -1;
+    served = 0;
+    problem = "";
+
+    // two dirty ways
+    fl_ready_force = 1;
+    void'(write_line(0, line_addr(56, set, bank), 1));
+    void'(write_line(1, line_addr(57, set, bank), 1));
+    wait_idle(500);
+    step(30);
+
+    fl_ready_force = 0;
+    stuck = write_line(1, line_addr(58, set, bank), 1);
+    model.set_strict(stuck.addr);
+    wait_done(stuck, 200, "write of a set with two dirty ways");
+    for (int i = 0; i < 100 && !fl_valid; i++) step(1);
+    if (!fl_valid) begin
+      problem = "no drain offered for the waiting commit";
+      fl_ready_force = 1;
+      wait_idle(1000);
+      return;
+    end
+    held = write_line(0, line_addr(55, 30, bank), 1);
+    wait_done(held, 200, "write to a bank with a waiting commit");
+
+    // header offered two cycles after the answer, then held past the limit
+    step(limit + 4);
+
+    for (int i = 0; i < YIELD_READS; i++) begin
+      host_req r = make_req(0, OP_READ, line_addr(51, 13 + i % 4, other), beats);
+      r.idle = YIELD_SPACING;
+      issue(r);
+      reads.push_back(r);
+    end
+    release_at = cycle + YIELD_HOLD;
+    while (cycle < release_at && !reads[YIELD_READS - 1].done) step(1);
+    if (!fl_valid || flush_beat != 0)
+      problem = "the waiting commit's drain moved while the back end took nothing";
+    release_at = cycle;
+    fl_ready_force = 1;
+    wait_idle(1000);
+
+    foreach (reads[i]) begin
+      if (reads[i].t_done >= 0 && reads[i].t_done <= release_at) served++;
+      if (reads[i].t_first - reads[i].t_req > worst) worst = int'(reads[i].t_first - reads[i].t_req);
+    end
+
+    // both commits back through the model
+    void'(read_line(1, stuck.addr, 1));
+    void'(read_line(1, held.addr, 1));
+    wait_idle(200);
+    step(30);
+  endtask
+
+  // Each case takes a set of its own, because the waiting commit can leave
+  // its set with a clean way.
+  task automatic header_yield();
+    int bad = 0;
+    int cases = 0;
+    fl_req = 1'b0;
+
+    // about 11000 cycles, and the final checks after them
+    cycle_limit = cycle + 60000;
+
+    for (int limit = 1; limit <= 15; limit++) begin
+      int bank = limit % 8;
+      int other = (bank + 3) % 8;
+      string figures = "";
+      ring_write(REG_CONFIG, (32'(limit) << 4) | 32'h801);
+      ring_wait(10);
+      for (int beats = 1; beats <= 4; beats++) begin
+        int set = 16 + beats + 4 * (limit / 8);
+        int worst;
+        int served;
+        string problem;
+        string what = $sformatf("header_limit %0d, %0d-beat reads of bank %0d beside a held header to bank %0d",
+                                limit, beats, other, bank);
+        yield_case(bank, other, set, beats, limit, worst, served, problem);
+        cases++;
+        figures = {figures, $sformatf(" %0d", worst)};
+        if (problem == "" && served < YIELD_READS)
+          problem = $sformatf("%0d of %0d reads answered while the bank held headers off for %0d cycles, worst latency %0d, bound %0d",
+                              served, YIELD_READS, YIELD_HOLD, worst, YIELD_READ_BOUND);
+        else if (problem == "" && worst > YIELD_READ_BOUND)
+          problem = $sformatf("read first beat %0d cycles after its handshake, bound %0d", worst, YIELD_READ_BOUND);
+        if (problem != "") begin
+          bad++;
+          if (bad <= 4) fail({what, ": ", problem});
+        end
+      end
+      $display("header_limit %0d: worst read latency beside a held header%s (reads of 1 to 4 beats, bound %0d)",
+               limit, figures, YIELD_READ_BOUND);
+    end
+    if (bad > 0)
+      fail($sformatf("header yield: %0d of %0d cases failed", bad, cases));
+    ring_write(REG_CONFIG, CONFIG_RESET);
+    ring_wait(10);
+    fl_ready_force = -1;
+  endtask
+
   task automatic test_starve();
     host_req r;
     host_req w;
@@ -3312,6 +3433,7 @@ module kenai_wcu_tb;
     reuse_sweep();
     guard_bound();
     header_priority();
+    header_yield();
     final_checks(16);
   endtask
 
