@@ -17,9 +17,9 @@ ECO_CLOCK_INPUTS = flow/eco_clock.tcl flow/eco_session.tcl flow/corners.tcl $(FL
 ECO_SLEW_INPUTS = flow/eco_slew.tcl flow/clock_rule.tcl flow/eco_session.tcl flow/eco_droute.tcl flow/eco_neighbours.tcl flow/corners.tcl \
     $(FLOW_SETUP) $(FUNC_SDC)
 # attempts of the ECO's detailed route; the last one routes every signal net again from its guide
-# in the builds of the release 1.3 layout a third attempt with a cleared neighbourhood never routed (the routing
-# ECO and the slew splits stopped on DRT-1231 again, after 30 and 15 minutes), while the second routed the hold
-# ECO twice
+# a third attempt with a cleared neighbourhood has never routed: in the release 1.2 candidate the routing ECO and
+# the slew splits stopped on DRT-1231 again after 30 and 15 minutes. The second routed the hold ECO there and the
+# slew splits in release 1.3
 ECO_ROUTE_ATTEMPTS ?= 3
 
 .PHONY: cts grt route eco eco-route eco-fix eco-swap eco-slew eco-hold eco-reroute eco-trim eco-clock eco-last-swap
