@@ -22,6 +22,10 @@ guide density in ``runs/candidate-1.2_congestion.png`` and short report
 excerpts of every stage and of its own checks in
 ``runs/candidate-1.2_excerpts.txt``. The release 1.1 attempt has its pictures in
 ``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png``.
+The layout run of the header priority mend, not yet finished, has its
+global-route guide density in ``runs/header-priority_congestion.png``, its
+reroute stage's database in ``runs/header-priority_route.png`` and report
+lines of each stage in ``runs/header-priority_excerpts.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -752,3 +756,14 @@ excerpts of every stage and of its own checks in
      -
      -
      - `drc-windows.rst <drc-windows.rst>`_
+   * - layout of the header priority mend
+     - 84683bf, restarted at a3c5f2b
+     - ``make signoff THREADS=8`` from an empty build folder, restarted after the routing ECO for three ECO route attempts; reached the reroute stage (0 opens of 97,445 nets), the hold ECO's route in its third attempt when this row was written; no sign-off run
+     - -2.65 (flow, reroute stage)
+     - 0
+     - +1.48 (SS), -2.50 (FF), before the hold ECO
+     - 0
+     - 0 (router)
+     - 76,572
+     - 28,182 (global route)
+     - `header-priority.rst <header-priority.rst>`_

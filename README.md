@@ -13,6 +13,31 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 The picture is the final database of release 1.3 (macros dark, standard
 cells light, spare cell clusters orange, pins red).
 
+## After release 1.3
+
+The RTL of commit 84683bf mends a defect that every release so far has had
+(runs/header-priority.rst). A write header that had waited CONFIG
+header_limit cycles did not go ahead of its port's one-beat and two-beat
+reads of its own bank. After each such read the bank refused the header for
+its busy lookup slot, and the header then yielded to the port's next read.
+Through the write order of its line the other port stalled as well. A
+refused header now yields to a read only while its bank holds headers off,
+which the request crossbar reports to the port (`cmd_held`). Two new cases
+of the bench's starve test cover the mend. The first fails on the RTL before
+it, and the second fails on a copy whose headers never yield. The
+interface's Read latency list also gives a condition now under which a read
+forwarded from a write entry meets cycle 7 (Status says what it rests on).
+
+Release 1.3's layout, views and figures below are of the RTL before the
+mend. The layout of 84683bf's RTL (`make signoff THREADS=8` from an empty
+build folder, runs/header-priority.rst) has run through the reroute stage.
+Its global route ended with no overflow, and after the reroute stage no net
+is open, the router reports no violation, and the flow reads setup -2.65 ps
+at SS and hold -2.50 ps at FF ahead of the hold ECO. The hold ECO was in its
+third route attempt when this was written, and the trim, the clock stage,
+the last threshold swap and the sign-off run have not run. The mend has no
+signed-off or released layout yet, and no hand-off views.
+
 ## Release 1.3
 
 Release 1.3 is the layout of the RTL of commit 53e8869, which mends two
@@ -286,9 +311,10 @@ db4f535, RTL of ae40945) did, so neither is signed off; release 1.1
 release 1.0's (3f77cfa) did. RTL freeze was declared at the RTL of
 commit 9842c2b. The RTL changes since then are three from the rtl check of
 `signoff` (runs/closure.rst, RTL pairing), the four port mends of
-ae40945 (runs/port-defects.rst) and the two mends of 53e8869
-(runs/ring-drain-defects.rst); the bench and mutants were run again on
-each. The outline is the one fixed at freeze: 308.88 x 154.71 um.
+ae40945 (runs/port-defects.rst), the two mends of 53e8869
+(runs/ring-drain-defects.rst) and the header priority mend of 84683bf
+(runs/header-priority.rst); the bench and mutants were run again on each.
+The outline is the one fixed at freeze: 308.88 x 154.71 um.
 
 The flow runs on committed files from synthesis to the GDS and the views,
 and `make signoff` builds every stage from an empty build folder. Its
@@ -305,7 +331,9 @@ arrival, and last swaps thresholds once more for setup (runs/eco.rst,
 runs/slew-split.rst, runs/port-defects.rst, runs/hold-eco.rst,
 runs/ring-drain-defects.rst). When an ECO's detailed route stops on a pin without
 access (DRT-1231), the make rule starts it again with that cell's
-surroundings cleared, and the fourth attempt routes every signal net again.
+surroundings cleared, and the third attempt routes every signal net again
+(release 1.3 was built with four attempts, the third also a clearing one,
+and none of its ECO routes needed a third).
 
 `signoff/pending` holds two rows, the specification's throughput goal and
 the project's own clock skew target.
@@ -350,6 +378,12 @@ Open, and weaknesses, with their causes:
   checks the reroute stage, the hold ECO, the trim and the final database, but not
   the routing ECO, the slew splits or the metal-only ECO, whose opens are
   found only by the reroute stage or by sign-off.
+- ECO routes of the header priority mend's layout: the SE pins of two flops
+  (`u_port_a/g_entry[3].g_beat[1].data[16]`,
+  `u_port_b/g_entry[1].g_beat[2].data[27]`) stopped the slew splits, the
+  reroute stage and the hold ECO on DRT-1231, so each needed the full route
+  of its third attempt (runs/header-priority.rst). Why those pins lose
+  access was not looked into.
 - ECO routes: in the release 1.2 candidate the routing ECO and the slew
   splits each stopped on a pin without access (DRT-1231) in three attempts,
   each time on another flop, so the fourth attempt routed every signal net
@@ -431,6 +465,17 @@ Open, and weaknesses, with their causes:
   only where the bench reads CONFIG in every ring cycle, and the exception for
   a STATUS copy just ahead of it (about seven ring cycles, read from the RTL)
   is not tested.
+- Tests of the header priority mend (runs/header-priority.rst): the first
+  case's bound is about 25 cycles above the measured answers, and at odd
+  header_limit with one-beat reads the RTL before the mend answered as the
+  mended one does, so those cases cannot catch it. The second case holds the
+  bank off only with a commit waiting for a drain, not with an open commit
+  or a header in its station, and sends its reads one at a time.
+- Urgent drain: in the second case's trace the bank drained the set's second
+  dirty line as well, after the waiting commit's drain and before the commit
+  took its way, where the interface (Meeting cases) says that it drains one
+  of the two lines. It costs flash traffic, not data. It was seen in the
+  trace and not looked into further.
 - The metal-only ECO's rehearsal change file (`runs/eco-metal/rehearsal.eco`,
   written by `runs/eco-metal/pick.tcl`) names nets of the netlist before the
   port mends and runs on the trial database of commit f83df66 only. It is
@@ -438,6 +483,10 @@ Open, and weaknesses, with their causes:
   run on the layout of the mended RTL.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
+- CI took 39.5 minutes in a rehearsal on a clean clone of a3c5f2b with an
+  empty HOME, beside the header priority mend's layout run, and 38.5
+  minutes on 46a275e (each time bench 16 of 16, mutants 30 of 30 caught with
+  1 equivalent, 20 of 20 in control logic with 3 set aside).
 - CI took 32.0 minutes in a rehearsal on a clean clone of 7d253d3 with an
   empty HOME, beside the release 1.3 sign-off run, and 33.2 minutes on
   3248ba2 beside the DRC draws (each time mutants 30 of 30 caught, 20 of 20
