@@ -30,7 +30,8 @@ forwarded from a write entry meets cycle 7 (Status says what it rests on).
 
 Release 1.3's layout, views and figures below are of the RTL before the
 mend. The layout of 84683bf's RTL (`make signoff THREADS=8` from an empty
-build folder, runs/header-priority.rst) has run through the reroute stage.
+build folder, on the flow of a3c5f2b from the threshold swaps on,
+runs/header-priority.rst) has run through the reroute stage.
 Its global route ended with no overflow, and after the reroute stage no net
 is open, the router reports no violation, and the flow reads setup -2.65 ps
 at SS and hold -2.50 ps at FF ahead of the hold ECO. The hold ECO was in its
