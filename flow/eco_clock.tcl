@@ -26,9 +26,11 @@ set bar [expr {0.05 * $period}]
 set clock_port_margin 5.0
 set aim [expr {$bar - $clock_port_margin}]
 
-# registers on port paths: reached from an input through logic at a D pin, or reaching an output through logic
-# from a Q or QN pin. The clocks, the resets (asynchronous, into the reset synchronizers) and the inputs that the
-# SDC holds by case analysis start no port path
+# registers on port paths: reached from an input through logic at a D or SI pin, or reaching an output through
+# logic from a Q or QN pin. The clocks, the resets (asynchronous, into the reset synchronizers) and the inputs that
+# the SDC holds by case analysis start no port path. Sign-off times the path from scan_in to a chain's first flop in
+# the functional mode too and counts that flop as a port register: on the header priority mend's layout the head of
+# chain 3 came out 73.5 ps after the mean at SS, outside the stage's register list (runs/header-priority.rst)
 set quiet_inputs {clk ring_clk rst_n ring_rst_n scan_en test_mode}
 proc is_storage {inst} {
     set master [$inst getMaster]
@@ -53,7 +55,7 @@ while {[llength $front]} {
             if {$direction eq "INPUT"} {
                 if {[$term isOutputSignal]} continue
                 if {[is_storage $inst]} {
-                    if {$pin eq "D" && [[$inst getMaster] isSequential]} {
+                    if {$pin in {D SI} && [[$inst getMaster] isSequential]} {
                         dict set port_registers [$inst getName] 1
                     }
                     continue
