@@ -146,33 +146,107 @@ proc port_spread {title} {
     }
     note [format "%s: mean %.1f ps, port registers %+.1f to %+.1f ps from it, %d later than %.1f ps (bar %.1f ps)" \
         $title $mean $earliest $latest [llength $late] $::aim $::bar]
-    return [list $late $earliest]
+    return [list $late $earliest $latest]
 }
 
 set db [ord::get_db]
 set swapped {}
-lassign [port_spread "before"] late earliest
+
+# the lowest LVT cell on a register's clock path that has an SLVT twin
+proc lowest_lvt {inst} {
+    foreach cell [clock_path $inst] {
+        set master [[$cell getMaster] getName]
+        if {![regexp {_L$} $master]} continue
+        set twin [$::db findMaster [regsub {_L$} $master _SL]]
+        if {$twin ne "NULL"} {
+            return [list $cell $twin]
+        }
+    }
+    return {}
+}
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
+}
+
+# hold repair by the capture clock
+# a swap that makes a launching register's clock earlier can take hold on its paths below the margin. Each round
+# swaps, for every register that captures below the margin, the lowest LVT cell on its clock path, so the capture
+# clock comes earlier too; on the header priority mend's layout one leaf of a gated clock took the worst path from
+# +1.4 to +6.0 ps at SS
+set clock_hold_margin 5.0
+proc repair_capture {} {
+    for {set round 1} {$round <= 4 && [worst_hold] < $::hold_floor} {incr round} {
+        set picked {}
+        foreach corner {slow fast} {
+            foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 \
+                              -endpoint_path_count 1 -slack_max $::hold_floor] {
+                set pin [get_full_name [get_property $path endpoint]]
+                set inst [$::block findInst [regsub -all {([][])} [file dirname $pin] {\\\1}]]
+                if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+                set pair [lowest_lvt $inst]
+                if {[llength $pair]} {
+                    dict set picked [[lindex $pair 0] getName] [lindex $pair 1]
+                }
+            }
+        }
+        if {![dict size $picked]} break
+        dict for {name twin} $picked {
+            [$::block findInst $name] swapMaster $twin
+            lappend ::swapped $name
+        }
+        note [format "hold round %d: %d capture clock cells swapped, worst hold %.2f ps" $round [dict size $picked] [worst_hold]]
+    }
+}
+
+# port registers later than the aim
+# a round that leaves hold below the margin even after the capture repair is undone, and the stage then stops and
+# judges the port registers against the bar instead of the aim. A database that comes in below the margin is held
+# to its own hold instead
+set hold_floor [expr {min($clock_hold_margin, [worst_hold])}]
+lassign [port_spread "before"] late earliest latest
 for {set round 1} {$round <= 8 && [llength $late]} {incr round} {
     set picked {}
     foreach name $late {
-        foreach cell [clock_path [$block findInst $name]] {
-            set master [[$cell getMaster] getName]
-            if {![regexp {_L$} $master]} continue
-            set twin [$db findMaster [regsub {_L$} $master _SL]]
-            if {$twin eq "NULL"} continue
-            dict set picked [$cell getName] $twin
-            break
+        set pair [lowest_lvt [$block findInst $name]]
+        if {[llength $pair]} {
+            dict set picked [[lindex $pair 0] getName] [lindex $pair 1]
         }
     }
     if {![dict size $picked]} break
+    set before_round $swapped
+    set masters {}
     dict for {name twin} $picked {
-        [$block findInst $name] swapMaster $twin
+        set inst [$block findInst $name]
+        dict set masters $name [$inst getMaster]
+        $inst swapMaster $twin
         lappend swapped $name
     }
-    lassign [port_spread "round $round, [dict size $picked] clock cells swapped"] late earliest
+    set kept [list $late $earliest $latest]
+    lassign [port_spread "round $round, [dict size $picked] clock cells swapped"] late earliest latest
+    if {[worst_hold] < $hold_floor} {
+        repair_capture
+    }
+    if {[worst_hold] < $hold_floor} {
+        foreach name [lrange $swapped [llength $before_round] end] {
+            set inst [$block findInst $name]
+            if {[dict exists $masters $name]} {
+                $inst swapMaster [dict get $masters $name]
+            } else {
+                $inst swapMaster [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+            }
+        }
+        set swapped $before_round
+        lassign $kept late earliest latest
+        note [format "round %d undone: hold below %.2f ps, %.2f ps once undone" $round $hold_floor [worst_hold]]
+        break
+    }
+}
+if {$latest > $bar} {
+    error [format "a port register is still %.1f ps after the mean, over the bar of %.1f ps" $latest $bar]
 }
 if {[llength $late]} {
-    error "[llength $late] port registers are still later than [format %.1f $aim] ps after the mean with no LVT clock cell left on their paths"
+    note [format "%d port registers stay later than the aim of %.1f ps, the latest %.1f ps, under the bar of %.1f ps" \
+        [llength $late] $aim $latest $bar]
 }
 if {$earliest < -$bar} {
     error [format "a port register is %.1f ps before the mean, over the bar of %.1f ps" [expr {-$earliest}] $bar]
