@@ -270,8 +270,10 @@ Drains
 The flush unit has one drain in flight and one rotating pointer shared by all
 banks. An ordinary drain takes the next dirty line at or after the pointer, and
 a drain that its bank refuses moves the pointer past that line. An urgent drain
-takes way 0 of the waiting commit's set if it is dirty, else way 1, and is
-skipped if neither is dirty. The unit forces ``fl_empty`` to 1 during the
+takes way 0 of the waiting commit's set, and only while both ways of the set
+are dirty. A pick made while the previous drain of the set is being cleaned
+finds one way free and drains nothing, so the waiting commit takes the freed
+way in its retry. The unit forces ``fl_empty`` to 1 during the
 initialization sweep. The measured drain rate is given in the interface
 document (Flush interface).
 

@@ -125,8 +125,10 @@ module wcu_flush (
 
     assign urgent_way0_dirty = line_map[{urgent_line_set, 1'b0}];
     assign urgent_way1_dirty = line_map[{urgent_line_set, 1'b1}];
-    assign urgent_dirty = urgent_way0_dirty | urgent_way1_dirty;
-    assign urgent_index = {urgent_line_set, ~urgent_way0_dirty};
+    // an urgent pick made while the last drain's clean is pending sees that way free, and the
+    // waiting commit takes it, so a second line of the set is not drained
+    assign urgent_dirty = urgent_way0_dirty & urgent_way1_dirty;
+    assign urgent_index = {urgent_line_set, 1'b0};
     assign ordinary_index = (|map_above) ? first_above : first_any;
     assign line_found = line_urgent ? urgent_dirty : (|line_map);
 
