@@ -3386,8 +3386,11 @@ module kenai_wcu_tb;
     step(30);
     for (int i = 0; i < 12; i++) void'(write_line(1, line_addr(34 + i % 2, 11, 4), 1 + i % 4));
     step(6);
+
+    // Line 36 can leave the set, so it is not marked strict. Port B's writes
+    // after its commit can meet two dirty ways again, and which line their
+    // urgent drain takes is free (the interface, Meeting cases).
     target = line_addr(36, 11, 4);
-    model.set_strict(target);
     w = write_line(0, target, 4);
     wait_done(w, 300, "write to a set whose dirty ways the other port keeps rewriting");
     w = write_line(0, target, 2);
