@@ -1169,6 +1169,28 @@ module kenai_wcu_tb;
     end
   endtask
 
+  // A drain step is taken at most 10 cycles after the bank is asked for it,
+  // and its row reads end at most 25 cycles after its lookup. The closing
+  // lookup of a drain comes at most 11 cycles after its fourth beat, so a
+  // drain that follows it shows its first beat within about 50 cycles.
+  localparam int DRAIN_QUIET = 60;
+
+  task automatic wait_flush_quiet(int limit);
+    longint stop = cycle + limit;
+    longint quiet_from;
+    wait_idle(limit);
+    quiet_from = cycle;
+    while (cycle < quiet_from + DRAIN_QUIET && cycle < stop) begin
+      step(1);
+      if (fl_valid || flush_beat != 0) quiet_from = cycle;
+    end
+  endtask
+
+  // a drain that is still sending counts
+  function automatic int drains_since(longint start_count);
+    return int'(drain_count - start_count) + int'(fl_valid || flush_beat != 0);
+  endfunction
+
   // final drain and read-back
   task automatic final_checks(int readback);
     string message;
@@ -3250,6 +3272,9 @@ module kenai_wcu_tb;
     host_req held;
     host_req reads[$];
     longint release_at;
+    longint drains;
+    longint count_start;
+    int drained;
     worst = -1;
     served = 0;
     problem = "";
@@ -3258,8 +3283,9 @@ module kenai_wcu_tb;
     fl_ready_force = 1;
     void'(write_line(0, line_addr(56, set, bank), 1));
     void'(write_line(1, line_addr(57, set, bank), 1));
-    wait_idle(500);
-    step(30);
+    wait_flush_quiet(500);
+    drains = drain_count;
+    count_start = cycle;
 
     fl_ready_force = 0;
     stuck = write_line(1, line_addr(58, set, bank), 1);
@@ -3300,18 +3326,25 @@ module kenai_wcu_tb;
     // both commits back through the model
     void'(read_line(1, stuck.addr, 1));
     void'(read_line(1, held.addr, 1));
-    wait_idle(200);
-    step(30);
+
+    // one line drained for the waiting commit
+    wait_flush_quiet(500);
+    drained = drains_since(drains);
+    if (problem == "" && drained != 1)
+      problem = $sformatf("%0d lines drained with fl_req low for the waiting commit of line %07h (lines %07h and %07h drained %0d and %0d times), expected exactly one",
+                          drained, stuck.addr, line_addr(56, set, bank), line_addr(57, set, bank),
+                          model.drains_after(line_addr(56, set, bank), count_start),
+                          model.drains_after(line_addr(57, set, bank), count_start));
   endtask
 
-  // Each case takes a set of its own, because the waiting commit can leave
-  // its set with a clean way.
+  // Each case takes a set of its own, because the waiting commit leaves its
+  // set with two dirty ways.
   task automatic header_yield();
     int bad = 0;
     int cases = 0;
     fl_req = 1'b0;
 
-    // about 11000 cycles, and the final checks after them
+    // about 18000 cycles, and the final checks after them
     cycle_limit = cycle + 60000;
 
     for (int limit = 1; limit <= 15; limit++) begin
