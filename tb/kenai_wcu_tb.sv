@@ -1982,7 +1982,10 @@ module kenai_wcu_tb;
     r = write_line(0, z.addr, 2);
     wait_done(r, 400, "second write to the line behind the urgent drain");
     void'(read_line(1, z.addr, 4));
-    wait_idle(500);
+    wait_flush_quiet(500);
+    if (drains_since(drains) > 1)
+      fail($sformatf("%0d lines drained with fl_req low for a commit waiting on a set of dirty ways, expected one",
+                     drains_since(drains)));
 
     // waiting commit in every bank
     fl_req = 1'b0;
