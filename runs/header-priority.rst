@@ -163,23 +163,110 @@ DRT-1231 in their first two attempts and routed in the third.
 The hold ECO found 237 endpoints below the hold margin and repaired them on
 the reroute stage's extraction (hold +11.50 ps at SS and +10.00 ps at FF
 before its own route, 472 nets to route). Its detailed route stopped on
-DRT-1231 in the first two attempts and was in its third, which routes every
-signal net, when this record was written.
+DRT-1231 in the first two attempts and routed every signal net in the third
+(27 minutes): 0 violations, 0 opens of 97,682 nets. The session stopped
+during that attempt and ``make signoff THREADS=8`` at 3de8bdc (the same flow
+inputs) ran it again from the hold ECO's start on the same build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - notes
+   * - hold ECO (routed, extracted)
+     - +0.30
+     - +10.69
+     - +8.11
+     - 0 router violations
+   * - hold cell trim
+     - +0.30
+     - +10.69
+     - +8.11
+     - no hold cell on a path below the setup margin of 12 ps
+   * - clock stage (3de8bdc)
+     - +0.30
+     - +10.69
+     - +8.11
+     - no cell swapped; port registers -27.4 to +53.3 ps from the mean
+   * - last threshold swap (3de8bdc)
+     - +14.27
+     - +10.69
+     - +8.11
+     - 15 cells to SLVT
 
 Two flops stopped the ECO routes more than once: the SE pin of
 ``u_port_a/g_entry[3].g_beat[1].data[16]`` in the slew splits, the reroute
 stage and the hold ECO, and that of ``u_port_b/g_entry[1].g_beat[2].data[27]``
 in the reroute stage and the hold ECO. Clearing the surroundings of one named
 cell does not reach the other, so each of those stages needed the full
-route. The cause of the pins' lost access was not looked into.
+route. Both are SDFHx1 cells whose SE pin is an M2 bar across the cell
+(0.21 to 1.23 um), placed mirrored (MX), and in the hold ECO's database the
+first has a hold cell (``u_port_a/hold28701``) abutting it. Why the router
+finds no access point there was not looked into further.
 
 The slew splits' database had one open net, the input of leaf buffer
 ``clkbuf_leaf_265_clk_regs``, which the reroute stage routed again: its
-database has no open net of 97,445. The trim, the clock stage, the last
-threshold swap and the sign-off run have not run yet, and the hold ECO had
-not ended. The build folder keeps every finished stage, and ``make signoff
-THREADS=8`` at the same flow inputs goes on from the first unfinished one.
-Report lines of each stage are in runs/header-priority_excerpts.txt, the
-global-route guide density in runs/header-priority_congestion.png and the
-reroute stage's database in runs/header-priority_route.png (drawn by
+database has no open net of 97,445.
+
+First sign-off run
+------------------
+
+The first whole sign-off run (flow of 3de8bdc) ended **SIGNOFF FAIL** on
+``clocks``, besides the open throughput goal::
+
+    fail port_skew/func/SS/clk: 0.07351 ns (at most 0.0588), u_port_a/beat_data_q[24]$_DFFE_PP_/CLK at 0.4642, mean 0.3907; 2 of 1875 port registers over
+    fail port_skew/func/TT/clk: 0.06569 ns (at most 0.0588), u_port_a/beat_data_q[24]$_DFFE_PP_/CLK at 0.3593, mean 0.2936; 2 of 1875 port registers over
+    fail port_skew/func/FF/clk: 0.062718 ns (at most 0.0588), u_port_a/beat_data_q[24]$_DFFE_PP_/CLK at 0.3021, mean 0.2394; 1 of 1875 port registers over
+
+``u_port_a/beat_data_q[24]`` is the first flop of scan chain 3: its SI pin
+is driven from ``scan_in[3]`` through a hold cell and a buffer. Sign-off
+times that path in the functional mode too and counts the flop as a port
+register. The clock stage built its list from D pins alone and left it out,
+so it read the late registers as within the bar (+53.3 ps). The second late
+register, ``u_port_a/own_pre_data[24]`` (+68.3 ps), was missing for the same
+reason. Every other check passed: setup +14.3 ps at SS, hold +10.7 ps at SS
+and +8.1 ps at FF.
+
+The clock stage now counts a flop reached from an input at its SI pin as a
+port register (548cf50). Run again, its rounds brought both registers
+inside the aim, but the third round swapped ``clkbuf_4_4_0_clk_regs``, whose
+subtree launches scan shift paths into the gated clocks of port A's
+entries, and hold at SS fell to -8.00 ps
+(``next_held_data[41]`` to ``g_entry[3].g_beat[2].data[20]/SI``). The stage
+stopped on its hold check. After each round it now swaps, for every register
+that captures below 5 ps of hold, the lowest LVT cell on its clock path, so
+the capture clock comes earlier too, and a round whose hold stays below 5 ps
+is undone; the port registers are then judged against sign-off's bar rather
+than the aim (73eecf5). A trial on the trimmed database showed one leaf of a
+gated clock taking the worst path from +1.4 to +6.0 ps.
+
+.. code-block:: text
+
+   before: mean 390.7 ps, port registers -27.4 to +73.5 ps from it, 2 later than 53.8 ps (bar 58.8 ps)
+   round 1, 2 clock cells swapped: mean 390.7 ps, port registers -27.4 to +65.8 ps from it, 2 later than 53.8 ps (bar 58.8 ps)
+   round 2, 2 clock cells swapped: mean 390.6 ps, port registers -27.3 to +57.5 ps from it, 1 later than 53.8 ps (bar 58.8 ps)
+   hold round 1: 1 capture clock cells swapped, worst hold 6.03 ps
+   round 3, 1 clock cells swapped: mean 390.2 ps, port registers -26.9 to +54.0 ps from it, 9 later than 53.8 ps (bar 58.8 ps)
+   hold round 1: 8 capture clock cells swapped, worst hold 1.44 ps
+   hold round 2: 2 capture clock cells swapped, worst hold 5.33 ps
+   round 4, 2 clock cells swapped: mean 390.1 ps, port registers -26.9 to +53.7 ps from it, 0 later than 53.8 ps (bar 58.8 ps)
+
+18 clock cells went to SLVT. The last threshold swap then took 50 cells to
+SLVT for setup: +14.62 ps at SS, hold +5.33 ps at SS and +6.83 ps at FF.
+
+The second whole sign-off run (73eecf5) ended **SIGNOFF OPEN**, open only on
+the specification's throughput goal, as release 1.3 did: setup +14.0 ps at
+SS, hold +5.3 ps at SS, +7.2 ps at TT and +6.8 ps at FF, port registers of
+``clk`` 53.7 ps from the mean at SS (bar 58.8). This layout is release 1.4
+(runs/release.rst, Release 1.4). The hold at SS keeps 0.3 ps of the 5 ps
+that doc/plan.rst (Sign-off margins) asks; the worst paths are scan shift
+paths into the entry registers whose capture clocks the stage swapped.
+
+Report lines of each stage are in runs/header-priority_excerpts.txt and
+runs/release-1.4_signoff.txt, the global-route guide density in
+runs/header-priority_congestion.png (the same as runs/congestion.png) and
+the reroute stage's database in runs/header-priority_route.png (drawn by
 flow/congestion_image.py and flow/layout_image.py).

@@ -8,11 +8,13 @@ after synthesis and include the 24 macros. Hold is judged only
 after the clock tree, and overflow and DRC only after routing, so those
 columns stay empty until then. Area is the placed standard-cell and macro
 area. The routed layout picture of the latest release is ``runs/final.png``
-(the release 1.3 layout, spare clusters in orange), and
+(the release 1.4 layout, spare clusters in orange), and
 ``runs/congestion.png`` is the global-route guide density of the same build;
-``runs/release-1.3_signoff.txt`` holds report excerpts of its last stages,
-own checks and sign-off runs, and ``runs/release-1.2_signoff.txt`` those of
-release 1.2. ``runs/trial-1.2_spares.png`` is the release 1.2
+``runs/release-1.4_signoff.txt`` holds report excerpts of its last stages,
+own checks and sign-off runs. Release 1.3's pictures are
+``runs/release-1.3_final.png`` and ``runs/release-1.3_congestion.png``, and
+``runs/release-1.3_signoff.txt`` and ``runs/release-1.2_signoff.txt`` hold
+the excerpts of releases 1.3 and 1.2. ``runs/trial-1.2_spares.png`` is the release 1.2
 trial's placement with its spare clusters in orange (spares stage, inputs of
 35f9c64), and ``runs/trial-1.2_excerpts.txt`` holds short report excerpts of
 that trial and of the clock tree and global route runs x6.
@@ -22,10 +24,11 @@ guide density in ``runs/candidate-1.2_congestion.png`` and short report
 excerpts of every stage and of its own checks in
 ``runs/candidate-1.2_excerpts.txt``. The release 1.1 attempt has its pictures in
 ``runs/attempt-1.1_final.png`` and ``runs/attempt-1.1_congestion.png``.
-The layout run of the header priority mend, not yet finished, has its
-global-route guide density in ``runs/header-priority_congestion.png``, its
-reroute stage's database in ``runs/header-priority_route.png`` and report
-lines of each stage in ``runs/header-priority_excerpts.txt``.
+The layout run of the header priority mend, which became release 1.4, has
+its global-route guide density in ``runs/header-priority_congestion.png``,
+its reroute stage's database in ``runs/header-priority_route.png`` and
+report lines of each stage up to the reroute stage in
+``runs/header-priority_excerpts.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -757,13 +760,46 @@ lines of each stage in ``runs/header-priority_excerpts.txt``.
      -
      - `drc-windows.rst <drc-windows.rst>`_
    * - layout of the header priority mend
-     - 84683bf, restarted at a3c5f2b
-     - ``make signoff THREADS=8`` from an empty build folder, restarted after the routing ECO for three ECO route attempts; reached the reroute stage (0 opens of 97,445 nets), the hold ECO's route in its third attempt when this row was written; no sign-off run
-     - -2.65 (flow, reroute stage)
+     - 84683bf, restarted at a3c5f2b and at 3de8bdc
+     - ``make signoff THREADS=8`` from an empty build folder, restarted after the routing ECO for three ECO route attempts and again at the hold ECO after a session stop; first sign-off run SIGNOFF FAIL on ``clocks``: the heads of scan chains, outside the clock stage's list, up to 73.5 ps from the mean at SS against 58.8
+     - +14.27 (flow)
      - 0
-     - +1.48 (SS), -2.50 (FF), before the hold ECO
+     - +10.69 (SS), +8.11 (FF)
      - 0
-     - 0 (router)
-     - 76,572
-     - 28,182 (global route)
+     - 0
+     - 76,548
+     - 28,433
      - `header-priority.rst <header-priority.rst>`_
+   * - clock stage counting the chain heads
+     - 548cf50
+     - ``make build/kenai_wcu/eco_clock.odb`` on the trimmed database: the third round's swap of ``clkbuf_4_4_0_clk_regs`` took hold at SS to -8.00 ps on scan shift paths, and the stage stopped on its hold check
+     - +0.30 (flow, before the last swap)
+     - 0
+     - -8.00 (SS), +5.14 (FF)
+     - 0
+     - 0
+     - 76,548
+     - 28,433
+     - `header-priority.rst <header-priority.rst>`_
+   * - release 1.4 layout
+     - 73eecf5
+     - the same build with the clock stage repairing hold by the capture clock, ``make signoff THREADS=8``: SIGNOFF OPEN, 28 checks passed, open only on the throughput goal; own checks pass but ``check-clock-final`` (123.3 ps)
+     - +14.0 (sign-off)
+     - 0
+     - +5.3 (SS), +6.8 (FF)
+     - 0
+     - 0
+     - 76,548
+     - 28,433
+     - `release.rst <release.rst>`_
+   * - layout of the urgent drain mend
+     - a50aff0
+     - ``make signoff THREADS=8`` from an empty build folder, started beside the release 1.4 sign-off run; global placement setup -30.35 ps, the clock tree built, in its global route when this row was written; no later stage
+     - -30.35 (global placement)
+     -
+     -
+     -
+     -
+     - 76,506
+     -
+     - `urgent-drain.rst <urgent-drain.rst>`_

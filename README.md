@@ -10,34 +10,66 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of release 1.3 (macros dark, standard
+The picture is the final database of release 1.4 (macros dark, standard
 cells light, spare cell clusters orange, pins red).
 
-## After release 1.3
+## After release 1.4
 
-The RTL of commit 84683bf mends a defect that every release so far has had
-(runs/header-priority.rst). A write header that had waited CONFIG
-header_limit cycles did not go ahead of its port's one-beat and two-beat
-reads of its own bank. After each such read the bank refused the header for
-its busy lookup slot, and the header then yielded to the port's next read.
-Through the write order of its line the other port stalled as well. A
-refused header now yields to a read only while its bank holds headers off,
-which the request crossbar reports to the port (`cmd_held`). Two new cases
-of the bench's starve test cover the mend. The first fails on the RTL before
-it, and the second fails on a copy whose headers never yield. The
-interface's Read latency list also gives a condition now under which a read
-forwarded from a write entry meets cycle 7 (Status says what it rests on).
+The RTL of commit cd5fe9e (merged in a50aff0) mends a defect that every
+release so far has had, release 1.4 included (runs/urgent-drain.rst). When
+a write found both ways of its set dirty, the bank drained one line for it,
+and the flush unit then drained the set's other dirty line too, ahead of
+the waiting commit, with `fl_req` low and CONFIG flush_enable 0 as well.
+The interface (Meeting cases) drains one. An urgent drain now runs only
+while both ways of the set are dirty. The starve and flush tests count the
+drains and fail on the RTL before the mend. It costs flash traffic and two
+cycles of the waiting commit, not data.
 
-Release 1.3's layout, views and figures below are of the RTL before the
-mend. The layout of 84683bf's RTL (`make signoff THREADS=8` from an empty
-build folder, on the flow of a3c5f2b from the threshold swaps on,
-runs/header-priority.rst) has run through the reroute stage.
-Its global route ended with no overflow, and after the reroute stage no net
-is open, the router reports no violation, and the flow reads setup -2.65 ps
-at SS and hold -2.50 ps at FF ahead of the hold ECO. The hold ECO was in its
-third route attempt when this was written, and the trim, the clock stage,
-the last threshold swap and the sign-off run have not run. The mend has no
-signed-off or released layout yet, and no hand-off views.
+The mend has no layout. `make signoff THREADS=8` started on it in a clean
+clone at a50aff0 with an empty build folder and was in its global route
+when this was written; the views and figures below are release 1.4's.
+
+## Release 1.4
+
+Release 1.4 is the layout of the RTL of commit 84683bf, which mends the
+header priority defect (runs/header-priority.rst): a write header that had
+waited CONFIG header_limit cycles did not go ahead of its port's one-beat
+and two-beat reads of its own bank, and through the write order of its line
+the other port stalled as well. A refused header now yields to a read only
+while its bank holds headers off, which the request crossbar reports to the
+port (`cmd_held`). Two cases of the bench's starve test cover the mend; the
+first fails on the RTL before it, and the second on a copy whose headers
+never yield. The interface's Read latency list also gives a condition under
+which a read forwarded from a write entry meets cycle 7.
+
+It was built by the flow of commit 73eecf5 (runs/release.rst, Release 1.4):
+`make signoff THREADS=8` from an empty build folder at 84683bf, continued
+at a3c5f2b and 3de8bdc on the same folder with unchanged stage inputs, and
+at 73eecf5 from the clock stage on. The flow changed in three places:
+
+- An ECO route gets three attempts, the last routing every signal net
+  (a3c5f2b), since a third clearing attempt never routed in the release 1.2
+  candidate.
+- The clock stage counts the heads of the scan chains as port registers
+  (548cf50). The first sign-off run of this layout failed `clocks` on two of
+  them, up to 73.5 ps after the mean clock arrival at SS against 58.8 ps,
+  because sign-off times `scan_in` to a chain's first flop in the functional
+  mode too.
+- The clock stage repairs hold by the capture clock (73eecf5). Its third
+  swap took hold at SS to -8.00 ps on scan shift paths out of the swapped
+  subtree; after each round it now swaps the lowest LVT clock cell of each
+  register that captures below 5 ps of hold, undoes a round whose hold stays
+  below that, and judges the port registers against sign-off's bar.
+
+The whole sign-off run ends **SIGNOFF OPEN**: 28 checks pass, `lock`
+judged, and the one open item is the specification's throughput goal
+`bench_one_beat_writes_per_cycle` (0.76 against 2.0), which stands in
+`signoff/pending` (Status). Only SIGNOFF PASS is signed off, so release 1.4
+is not signed off, and it has no release tag. Setup slack is +14.0 ps at SS
+and hold slack at least +5.3 ps at every corner, above the 10 ps and 5 ps
+that doc/plan.rst (Sign-off margins) asks, hold at SS by 0.3 ps. The own
+checks pass except the clock skew target (123.3 ps against 60), so `make
+signoff` ends with status 2.
 
 ## Release 1.3
 
@@ -169,31 +201,33 @@ setup slack was +1.7 ps at SS and hold +3.8 ps at FF, and its clock spread
 
 ## Targets and results
 
-Figures come from the release 1.3 build (runs/release.rst, Release 1.3):
-the whole `signoff run --record` of `make signoff THREADS=8` at 7d253d3
-(`runs/signoff.csv`, excerpt in `runs/release-1.3_signoff.txt`). Timing and
+Figures come from the release 1.4 build (runs/release.rst, Release 1.4):
+the whole `signoff run --record` of `make signoff THREADS=8` at 73eecf5
+(`runs/signoff.csv`, excerpt in `runs/release-1.4_signoff.txt`). The RTL
+after it (the urgent drain mend) has no layout; its bench figures are equal
+(runs/urgent-drain.rst). Timing and
 power rest on the SRAM macros' typical-only views, so they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +14.9 ps at SS, +166.4 ps at TT, +233.5 ps at FF | `signoff` slack |
-| hold | met at every corner | +11.8 ps at SS, +11.5 ps at TT, +6.1 ps at FF | `signoff` slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +14.0 ps at SS, +178.9 ps at TT, +246.4 ps at FF | `signoff` slack |
+| hold | met at every corner | +5.3 ps at SS, +7.2 ps at TT, +6.8 ps at FF | `signoff` slack |
 | throughput, full-mask writes of 1 to 4 beats | one beat per cycle on each port, 2.0 in all, at any `INFLIGHT_ENTRIES` (goal `bench_one_beat_writes_per_cycle`) | **missed**: 0.76 for one beat in the sign-off run; 2.000 for 4-beat lines, 1.760, 1.333 and 0.760 for 3, 2 and 1 beats at 5 entries; 1.253 to 0.440 at 3 entries (RTL of 039fdb9) | `signoff` goals, bench `+test=workload`; runs/entries.rst |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7, RTL and final netlist | bench, gatesim, runs/latency.rst |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, gatesim |
 | coverage | 90% of lines and branches | 100% of 1,157 lines and 100% of 491 branches | `signoff` coverage |
 | mutants | | 30 of 30 caught, 20 of 20 in control logic (1 proved equivalent, 3 set aside by the tool's rule) | `signoff` mutants |
-| cells | about 50,000 (ceiling 100,000) | 76,636 after synthesis; 95,471 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
-| starting utilization | 52% | 52.0% in the frozen outline, 61.0% placed at the end | `make check-floorplan-final` |
+| cells | about 50,000 (ceiling 100,000) | 76,548 after synthesis; 95,963 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
+| starting utilization | 52% | 52.0% in the frozen outline, 60.8% placed at the end | `make check-floorplan-final` |
 | die area | 47,788 um2 at most | 47,787 um2 (308.88 x 154.71 um) | `signoff` goals |
-| SLVT share | at most 32% of cells | 1.03% | `make check-vt-final` |
+| SLVT share | at most 32% of cells | 0.63% | `make check-vt-final` |
 | routing | no overflow, no DRC | no global-route overflow; no router marker, open or rule violation; the deck's 100 windows clean | `signoff` routing and drc |
 | LVS | clean | passes | `signoff` lvs |
-| static IR drop | at most 3% per rail | 1.60% VDD, 1.77% VSS | `signoff` ir |
-| power | | 132.4 mW at TT on the workload test | `signoff` power |
-| slew | 320 ps at most | no pin over; worst 287.9 ps at SS, 283.4 at TT, 282.4 at FF; output ports 85.7 ps at most | `signoff` electrical, `make check-port-slew` |
+| static IR drop | at most 3% per rail | 1.60% VDD, 1.78% VSS | `signoff` ir |
+| power | | 132.5 mW at TT on the workload test | `signoff` power |
+| slew | 320 ps at most | no pin over; worst 298.0 ps at SS, 284.1 at TT, 289.7 at FF; output ports 85.7 ps at most | `signoff` electrical, `make check-port-slew` |
 | port buffers | a buffer at each port that switches | every port | `signoff` electrical |
-| clock skew | 60 ps target at SS (own) | **missed**: register clock pins spread 126.6 ps at SS (insertion 300.0 to 426.5 ps, spare flops inside it); port registers within 56.5 ps of the mean at SS, 52.5 at TT and 54.6 at FF (at most 58.8) | `make check-clock-final`, `signoff` clocks |
+| clock skew | 60 ps target at SS (own) | **missed**: register clock pins spread 123.3 ps at SS (insertion 349.8 to 473.1 ps, spare flops inside it); port registers within 53.7 ps of the mean at SS, 49.3 at TT and 53.1 at FF (at most 58.8) | `make check-clock-final`, `signoff` clocks |
 | scan | nine chains shift | all nine chains shift on the final netlist | `make check-scan-final` |
 | signoff | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks passed, `lock` judged, open only on the throughput goal | `signoff run --record` |
 
@@ -241,7 +275,7 @@ three fit the machine side by side.
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
 | `make spares` | the spare cell clusters of `flow/spares.txt`, fixed, after placement and before the clock tree |
 | `make cts`, `grt`, `route` | clock tree with repair, global route with design, setup and hold repair and then design and setup repair again, detailed route |
-| `make eco`, `eco-route`, `eco-swap`, `eco-slew`, `eco-reroute`, `eco-hold`, `eco-trim`, `eco-clock`, `eco-last-swap` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again, then every open net and every net of the clock rule routed again at the default width, then hold at both corners on the extracted wires with only the changed nets routed again, then each hold cell on a path below the setup margin taken out where hold keeps its margin without it, or else given a faster delay cell, with only the changed nets routed again, then the clock cells of port registers more than 5% of the period less 5 ps after the mean clock arrival swapped to SLVT, leaf buffers first, then threshold swaps once more for setup, clear of the hold paths with less than 10 ps |
+| `make eco`, `eco-route`, `eco-swap`, `eco-slew`, `eco-reroute`, `eco-hold`, `eco-trim`, `eco-clock`, `eco-last-swap` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again, then every open net and every net of the clock rule routed again at the default width, then hold at both corners on the extracted wires with only the changed nets routed again, then each hold cell on a path below the setup margin taken out where hold keeps its margin without it, or else given a faster delay cell, with only the changed nets routed again, then the clock cells of port registers (the heads of the scan chains included) more than 5% of the period less 5 ps after the mean clock arrival swapped to SLVT, leaf buffers first, with the capture clocks of registers left below 5 ps of hold swapped too, then threshold swaps once more for setup, clear of the hold paths with less than 10 ps |
 | `make eco-fix` | a trial stage outside the chain: design rules and hold again on the routing ECO's extracted wires, with the changed nets and their neighbours routed again; it made slew worse (runs/release.rst) |
 | `make final`, `gds` | fill and decap, and the GDS stream |
 | `make pictures` | the routed layout picture and the global-route guide density picture |
@@ -305,16 +339,19 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 
 ## Status
 
-Release 1.3 (layout of the flow of 7d253d3, RTL of 53e8869) ends SIGNOFF
-OPEN on the specification's throughput goal alone, as release 1.2 (flow of
-db4f535, RTL of ae40945) did, so neither is signed off; release 1.1
+Release 1.4 (layout of the flow of 73eecf5, RTL of 84683bf) ends SIGNOFF
+OPEN on the specification's throughput goal alone, as releases 1.3 (flow of
+7d253d3, RTL of 53e8869) and 1.2 (flow of db4f535, RTL of ae40945) did, so
+none of them is signed off; release 1.1
 (44502c2) is the last release whose sign-off run ends SIGNOFF PASS, as
 release 1.0's (3f77cfa) did. RTL freeze was declared at the RTL of
 commit 9842c2b. The RTL changes since then are three from the rtl check of
 `signoff` (runs/closure.rst, RTL pairing), the four port mends of
 ae40945 (runs/port-defects.rst), the two mends of 53e8869
-(runs/ring-drain-defects.rst) and the header priority mend of 84683bf
-(runs/header-priority.rst); the bench and mutants were run again on each.
+(runs/ring-drain-defects.rst), the header priority mend of 84683bf
+(runs/header-priority.rst) and the urgent drain mend of cd5fe9e
+(runs/urgent-drain.rst, not yet laid out); the bench and mutants were run
+again on each.
 The outline is the one fixed at freeze: 308.88 x 154.71 um.
 
 The flow runs on committed files from synthesis to the GDS and the views,
@@ -328,40 +365,46 @@ net of the clock rule again at the default width, repairs hold at both
 corners on the extracted wires, routing only the nets that it changed,
 takes out or speeds up the hold cells on paths below the setup margin,
 swaps to SLVT the clock cells of port registers late against the mean clock
-arrival, and last swaps thresholds once more for setup (runs/eco.rst,
+arrival and the capture clocks of the hold paths that those swaps cost, and
+last swaps thresholds once more for setup (runs/eco.rst,
 runs/slew-split.rst, runs/port-defects.rst, runs/hold-eco.rst,
 runs/ring-drain-defects.rst). When an ECO's detailed route stops on a pin without
 access (DRT-1231), the make rule starts it again with that cell's
 surroundings cleared, and the third attempt routes every signal net again
 (release 1.3 was built with four attempts, the third also a clearing one,
-and none of its ECO routes needed a third).
+and none of its ECO routes needed a third; in release 1.4 the slew splits,
+the reroute stage and the hold ECO each needed the third).
 
 `signoff/pending` holds two rows, the specification's throughput goal and
 the project's own clock skew target.
 Open, and weaknesses, with their causes:
 
-- Clock skew (own target): 126.6 ps at SS in release 1.3, 149.8 ps in
-  release 1.2, 83.2 ps in release 1.1 and 109.5 ps in release 1.0, against
-  60 ps (`make check-clock-final` fails). In release 1.3 the spread is 105.6
-  ps at the clock tree stage, grows 21 ps at the detailed route and 5 ps
-  where the reroute stage takes the register tree's upper nets off the
-  double-width rule (runs/release.rst, Release 1.3). Eight attempts at the
+- Clock skew (own target): 123.3 ps at SS in release 1.4, 126.6 ps in
+  release 1.3, 149.8 ps in release 1.2, 83.2 ps in release 1.1 and 109.5 ps
+  in release 1.0, against 60 ps (`make check-clock-final` fails). In release
+  1.4 the spread is 122.4 ps at the clock tree stage, grows 40 ps at the
+  detailed route, loses 17 ps where the reroute stage takes the register
+  tree's upper nets off the double-width rule, and 19 ps at the clock stage
+  (runs/release.rst, Release 1.4). Eight attempts at the
   clock tree stage and one after routing are recorded in
   runs/clock-skew.rst. The miss stands in `signoff/pending` under the key
   `flow:check-clock-final`. `signoff` reads a key that is not one of its
   own configurations as the project's and judges nothing under it; a row
   under its `clocks` check would fail, since that check passes.
 - Port skew: sign-off's bar for the port registers of `clk` (58.8 ps from
-  the mean) is met in release 1.3 with 2.3 ps left at SS (56.5 ps), 6.3 at TT
-  and 4.2 at FF, and only through the clock stage, which swaps clock
+  the mean) is met in release 1.4 with 5.1 ps left at SS (53.7 ps), 9.5 at TT
+  and 5.7 at FF, and only through the clock stage, which swaps clock
   buffers on the late registers' paths after routing. The tree itself left
-  one eighth of the register tree up to 76.3 ps late at SS; the clock tree
-  stage does not aim at the port registers' spread. The clock stage works
-  at SS alone and counts 1,966 port registers where sign-off counts 1,875.
-- Hold at FF is +6.1 ps in release 1.3, 1.1 ps above the 5 ps of
-  doc/plan.rst, after the last threshold swap took it from +7.46 ps; that
-  swap keeps out only the cells on each endpoint's worst hold path under
-  10 ps.
+  two heads of scan chains up to 73.5 ps late at SS (in release 1.3 one
+  eighth of the register tree up to 76.3 ps); the clock tree stage does not
+  aim at the port registers' spread. The clock stage works at SS alone and
+  counts 1,973 port registers where sign-off counts 1,875, and the stage
+  that missed the chain heads gave release 1.3's run 4.7 ps less than
+  sign-off's figure at SS, probably for that reason (not traced).
+- Hold at SS is +5.3 ps in release 1.4, 0.3 ps above the 5 ps of
+  doc/plan.rst, and +6.8 ps at FF: the clock stage's capture clock repair
+  stops at 5 ps, and its worst paths are scan shift paths into port A's
+  entry registers. In release 1.3 hold at FF was +6.1 ps.
 - The clock rule (`flow/clock_rule.tcl`) is still assigned at the global
   route and taken off again by the reroute stage, because its wires break
   the deck's M5 rules; dropping it at the global route needs the whole
@@ -383,8 +426,10 @@ Open, and weaknesses, with their causes:
   (`u_port_a/g_entry[3].g_beat[1].data[16]`,
   `u_port_b/g_entry[1].g_beat[2].data[27]`) stopped the slew splits, the
   reroute stage and the hold ECO on DRT-1231, so each needed the full route
-  of its third attempt (runs/header-priority.rst). Why those pins lose
-  access was not looked into.
+  of its third attempt (runs/header-priority.rst). Both are mirrored SDFHx1
+  cells whose SE pin is an M2 bar across the cell; why the router finds no
+  access point there was not looked into further. The two failed attempts
+  cost 10 to 19 minutes in each of those stages.
 - ECO routes: in the release 1.2 candidate the routing ECO and the slew
   splits each stopped on a pin without access (DRT-1231) in three attempts,
   each time on another flop, so the fourth attempt routed every signal net
@@ -392,25 +437,28 @@ Open, and weaknesses, with their causes:
   Clearing only the named cell's surroundings does not reach the next pin.
   In release 1.3 the slew splits needed a second attempt and every other
   ECO route one.
-- The flow's own figures after the last threshold swap equal sign-off's
-  to 0.01 ps in release 1.3; in release 1.2 they were 1.2 ps (setup) and
-  1.7 ps (hold) under sign-off's at SS, and the cause was not traced.
-- The DRC deck has read 205 of the die's 496 windows of the release 1.3
-  layout, with no marker: the sign-off run's default draw and seeds 1 and 2
-  (runs/drc-windows.rst, Release 1.3). The other 291 have not been read.
+- The flow's own figures after the last threshold swap are 0.6 ps (setup)
+  above sign-off's at SS and equal for hold in release 1.4, equal to 0.01
+  ps in release 1.3; in release 1.2 they were 1.2 ps (setup) and 1.7 ps
+  (hold) under sign-off's at SS. The cause was not traced.
+- The DRC deck has read 100 of the die's 496 windows of the release 1.4
+  layout, the sign-off run's default draw, with no marker; the seeded draws
+  were not run on it. On the release 1.3 layout it read 205 windows with no
+  marker (runs/drc-windows.rst, Release 1.3).
 - Spare flops: all 124 are on `clk`; a fix in the `ring_clk` domain has no
-  spare flop on its clock. In release 1.3 they arrive 50.3 ps before to
-  71.2 ps after the register mean.
+  spare flop on its clock. In release 1.4 they arrive 36.4 ps before to
+  74.2 ps after the register mean.
 - Two builds repeated every stage from synthesis to the slew splits in
-  release 1.1 (runs/release.rst). The stages of releases 1.2 and 1.3 were
+  release 1.1 (runs/release.rst). The stages of releases 1.2 to 1.4 were
   built once; release 1.2's reroute stage ran twice at once in the same
   folder by mistake, and the database left passed the open check.
-- The cell count is 76,636 against about 50,000, mostly in the two ports
+- The cell count is 76,548 against about 50,000, mostly in the two ports
   (runs/entries.rst).
-- Mutants: in the release 1.3 run 1 mutant was proved equivalent and 3 in
-  control logic were set aside by the tool's rule without a proof (by the
-  tool's note, each changes only a RAM's idle pins, unused reads, the order
-  of words or scan mode); they were not read further.
+- Mutants: in the release 1.4 run, as in release 1.3's, 1 mutant was
+  proved equivalent and 3 in control logic were set aside by the tool's
+  rule without a proof (by the tool's note, each changes only a RAM's idle
+  pins, unused reads, the order of words or scan mode); they were not read
+  further.
 - Throughput (specification's target, missed): one-beat full-mask writes
   reach 0.760 beats per cycle on both ports together against 2.0, and only
   4-beat lines at five or more entries reach 2.0 (runs/entries.rst). An
@@ -472,11 +520,12 @@ Open, and weaknesses, with their causes:
   mended one does, so those cases cannot catch it. The second case holds the
   bank off only with a commit waiting for a drain, not with an open commit
   or a header in its station, and sends its reads one at a time.
-- Urgent drain: in the second case's trace the bank drained the set's second
-  dirty line as well, after the waiting commit's drain and before the commit
-  took its way, where the interface (Meeting cases) says that it drains one
-  of the two lines. It costs flash traffic, not data. It was seen in the
-  trace and not looked into further.
+- Tests of the urgent drain mend (runs/urgent-drain.rst): each count waits
+  60 quiet cycles on `fl_*`, a margin over the interface's bounds, so a
+  drain that started later would not be counted; the flush test's step
+  with a waiting commit in every bank does not count drains; and the model
+  judges only the last drain of a line, not that an evicted line's bytes
+  reached the back end before its way was reused.
 - The metal-only ECO's rehearsal change file (`runs/eco-metal/rehearsal.eco`,
   written by `runs/eco-metal/pick.tcl`) names nets of the netlist before the
   port mends and runs on the trial database of commit f83df66 only. It is
@@ -484,6 +533,19 @@ Open, and weaknesses, with their causes:
   run on the layout of the mended RTL.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
+- CI took 36.1 minutes in a rehearsal on a clean clone of a50aff0 (the
+  urgent drain mend and its checks) with an empty HOME, beside the release
+  1.4 sign-off run: bench 16 of 16, coverage, mutants 30 of 30 caught with
+  1 equivalent, and 19 of 20 in control logic with 2 set aside by the
+  tool's rule. The survivor, 108, holds the load enable of bank 0's
+  `lookup_set` at 1 (`rtl/wcu_bank.v`, line 415). By reading the RTL it is
+  equivalent: the register is loaded in every cycle that starts a lookup,
+  so it holds the same value in every cycle with `lookup_valid` high, and
+  each of its readers (the tag address, `open_line`, the registers of the
+  commit, read, drain, parity, mask clear and dirty map) acts only in such a
+  cycle or on a flag registered from one. The tool did not prove it, no
+  test was written for it, and the draw of control mutants changed with the
+  mend's RTL.
 - CI took 39.5 minutes in a rehearsal on a clean clone of a3c5f2b with an
   empty HOME, beside the header priority mend's layout run, and 38.5
   minutes on 46a275e (each time bench 16 of 16, mutants 30 of 30 caught with
