@@ -163,10 +163,11 @@ DRT-1231 in their first two attempts and routed in the third.
 The hold ECO found 237 endpoints below the hold margin and repaired them on
 the reroute stage's extraction (hold +11.50 ps at SS and +10.00 ps at FF
 before its own route, 472 nets to route). Its detailed route stopped on
-DRT-1231 in the first two attempts and routed every signal net in the third
-(27 minutes): 0 violations, 0 opens of 97,682 nets. The session stopped
-during that attempt and ``make signoff THREADS=8`` at 3de8bdc (the same flow
-inputs) ran it again from the hold ECO's start on the same build folder.
+DRT-1231 in the first two attempts, and the run was stopped during the
+third. ``make signoff THREADS=8`` at 3de8bdc (the same stage inputs) ran the
+stage again from its start on the same build folder: the first two attempts
+stopped on DRT-1231 again, and the third routed every signal net (27
+minutes), with 0 violations and 0 opens of 97,682 nets.
 
 .. list-table::
    :header-rows: 1

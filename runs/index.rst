@@ -761,7 +761,7 @@ report lines of each stage up to the reroute stage in
      - `drc-windows.rst <drc-windows.rst>`_
    * - layout of the header priority mend
      - 84683bf, restarted at a3c5f2b and at 3de8bdc
-     - ``make signoff THREADS=8`` from an empty build folder, restarted after the routing ECO for three ECO route attempts and again at the hold ECO after a session stop; first sign-off run SIGNOFF FAIL on ``clocks``: the heads of scan chains, outside the clock stage's list, up to 73.5 ps from the mean at SS against 58.8
+     - ``make signoff THREADS=8`` from an empty build folder, restarted after the routing ECO for three ECO route attempts and again at the hold ECO after the run was stopped in it; first sign-off run SIGNOFF FAIL on ``clocks``: the heads of scan chains, outside the clock stage's list, up to 73.5 ps from the mean at SS against 58.8
      - +14.27 (flow)
      - 0
      - +10.69 (SS), +8.11 (FF)
