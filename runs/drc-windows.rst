@@ -74,3 +74,24 @@ The deck read 205 windows of this layout, as many as on release 1.2, with no
 marker in any; whether they are the same windows was not compared. The
 other 291 windows have not been read.
 
+
+Release 1.4
+-----------
+
+On the release 1.4 layout (runs/release.rst, Release 1.4), on 26 December:
+``signoff run --only drc --seed N -j 3`` for seeds 1, 2 and 3 side by side,
+each in its own folder (1,099 s, 1,149 s and 1,185 s of the check), then
+``scripts/drc_windows`` over those three folders and the whole sign-off
+run's (default draw):
+
+.. code-block:: text
+
+   build/signoff/full: status pass, 0 markers, 100 windows, 100 new, union 100 of 496
+   build/signoff/drc_seed_1: status pass, 0 markers, 100 windows, 59 new, union 159 of 496
+   build/signoff/drc_seed_2: status pass, 0 markers, 100 windows, 48 new, union 207 of 496
+   build/signoff/drc_seed_3: status pass, 0 markers, 100 windows, 29 new, union 236 of 496
+   union: 236 of 496 windows (47.6%)
+   not read: 260 windows
+
+The deck read 236 windows of this layout with no marker. The other 260
+windows have not been read.

@@ -441,10 +441,9 @@ Open, and weaknesses, with their causes:
   above sign-off's at SS and equal for hold in release 1.4, equal to 0.01
   ps in release 1.3; in release 1.2 they were 1.2 ps (setup) and 1.7 ps
   (hold) under sign-off's at SS. The cause was not traced.
-- The DRC deck has read 100 of the die's 496 windows of the release 1.4
-  layout, the sign-off run's default draw, with no marker; the seeded draws
-  were not run on it. On the release 1.3 layout it read 205 windows with no
-  marker (runs/drc-windows.rst, Release 1.3).
+- The DRC deck has read 236 of the die's 496 windows of the release 1.4
+  layout, with no marker: the sign-off run's default draw and seeds 1 to 3
+  (runs/drc-windows.rst, Release 1.4). The other 260 have not been read.
 - Spare flops: all 124 are on `clk`; a fix in the `ring_clk` domain has no
   spare flop on its clock. In release 1.4 they arrive 36.4 ps before to
   74.2 ps after the register mean.
