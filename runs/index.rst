@@ -792,6 +792,17 @@ report lines of each stage up to the reroute stage in
      - 76,548
      - 28,433
      - `release.rst <release.rst>`_
+   * - DRC draws on the release 1.4 layout
+     - 73eecf5
+     - ``signoff run --only drc`` with seeds 1 to 3: 0 markers; with the sign-off run's draw, 236 of 496 windows read
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `drc-windows.rst <drc-windows.rst>`_
    * - layout of the urgent drain mend
      - a50aff0
      - ``make signoff THREADS=8`` from an empty build folder, started beside the release 1.4 sign-off run; global placement setup -30.35 ps, the clock tree built, in its global route when this row was written; no later stage
