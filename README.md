@@ -532,9 +532,10 @@ Open, and weaknesses, with their causes:
   run on the layout of the mended RTL.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
-- CI took 36.1 minutes in a rehearsal on a clean clone of a50aff0 (the
-  urgent drain mend and its checks) with an empty HOME, beside the release
-  1.4 sign-off run: bench 16 of 16, coverage, mutants 30 of 30 caught with
+- CI took 35.2 minutes in a rehearsal on a clean clone of 225d001 with an
+  empty HOME, beside the urgent drain mend's layout run, with the same
+  results as on a50aff0. It took 36.1 minutes on a50aff0 (the urgent drain
+  mend and its checks), beside the release 1.4 sign-off run: bench 16 of 16, coverage, mutants 30 of 30 caught with
   1 equivalent, and 19 of 20 in control logic with 2 set aside by the
   tool's rule. The survivor, 108, holds the load enable of bank 0's
   `lookup_set` at 1 (`rtl/wcu_bank.v`, line 415). By reading the RTL it is
