@@ -147,6 +147,78 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# registers on branch nets
+# the builder can leave a register on a branch net that otherwise drives tree buffers. On the urgent drain mend's
+# layout it hung u_bank3/rsp_beat[1] on clknet_6_8_0_clk_regs, 43.6 um from the net's buffer, and sign-off found
+# 98.1 ps of slew at that clock pin at TT against 60 (runs/clock-slew.rst). Such a register moves to the nearest
+# leaf net of its own clock and gate
+proc tree_source {net} {
+    while {1} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} { return [list [$net getName] ""] }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [list "" [$inst getName]] }
+        if {[$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} { return [list "" ""] }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+proc clock_loads {net} {
+    set registers {}
+    set buffers 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set master [[$term getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            incr buffers
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend registers $term
+        }
+    }
+    return [list $registers $buffers]
+}
+set leaf_nets {}
+set branch_registers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_} [$net getName]]} continue
+    lassign [clock_loads $net] registers buffers
+    if {![llength $registers]} continue
+    if {$buffers == 0} {
+        lappend leaf_nets $net
+    } else {
+        lappend branch_registers {*}$registers
+    }
+}
+set moved {}
+foreach term $branch_registers {
+    set source [tree_source [$term getNet]]
+    lassign [$term getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach net $leaf_nets {
+        if {[tree_source $net] ne $source} continue
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            lassign [$other getAvgXY] found leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf net of the clock of [[$term getInst] getName] on branch net [[$term getNet] getName]"
+    }
+    lappend moved [format "%s (%s to %s, %.1f um)" [[$term getInst] getName] [[$term getNet] getName] \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+    $term disconnect
+    $term connect $best
+}
+note "[llength $moved] registers moved from branch nets to leaf nets: $moved"
+
 # trunk into the north band
 # the builder roots both trees at the sinks' centre, in the macro row, and its first split then runs across the
 # middle macro, where M6 is full: routed, that net took 247 um for pins 71 um apart and 136 ps at FF. The root
