@@ -418,6 +418,12 @@ of its registers, so that every gate is a leaf of the tree. A cluster is cut
 first wherever its registers leave a gap of more than 8 um, so that no clone
 drives registers in both bands or on both sides of a macro.
 
+The tree builder can leave a register on a branch net, which otherwise
+drives tree buffers and may pass far from it. Sign-off holds every register
+clock pin to 60 ps of slew at TT, so the flow moves each such register to
+the nearest leaf net of its own clock and gate right after the tree is
+built.
+
 The skew target for ``clk`` is 60 ps at the slow corner, about 5% of the
 period, which ``make check-clock-final`` measures on the routed database
 together with the insertion delay. The port registers are hung near the

@@ -805,7 +805,7 @@ report lines of each stage up to the reroute stage in
      - `drc-windows.rst <drc-windows.rst>`_
    * - layout of the urgent drain mend
      - a50aff0
-     - ``make signoff THREADS=8`` from an empty build folder, started beside the release 1.4 sign-off run; global placement setup -30.35 ps, the clock tree built, in its global route when this row was written; no later stage
+     - ``make signoff THREADS=8`` from an empty build folder, started beside the release 1.4 sign-off run; global placement setup -30.35 ps, the clock tree built, stopped in its global route and not continued; its build folder is gone
      - -30.35 (global placement)
      -
      -
@@ -814,3 +814,25 @@ report lines of each stage up to the reroute stage in
      - 76,506
      -
      - `urgent-drain.rst <urgent-drain.rst>`_
+   * - make signoff at ce4c06b
+     - ce4c06b
+     - from a clean checkout, not run here: SIGNOFF FAIL on ``clocks`` slew at TT, 98.1 ps at one register clock pin against 60; rebuilt here up to the clock tree with ``THREADS=8`` to find the cause
+     -
+     -
+     -
+     -
+     -
+     - 76,506
+     -
+     - `clock-slew.rst <clock-slew.rst>`_
+   * - layout of the branch-net register mend
+     - db56233
+     - ``make signoff THREADS=8`` on the build folder of ce4c06b from the clock tree stage on (one register moved to a leaf net); in its global route when this row was written
+     -
+     -
+     -
+     -
+     -
+     - 76,506
+     -
+     - `clock-slew.rst <clock-slew.rst>`_

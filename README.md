@@ -25,9 +25,14 @@ while both ways of the set are dirty. The starve and flush tests count the
 drains and fail on the RTL before the mend. It costs flash traffic and two
 cycles of the waiting commit, not data.
 
-The mend has no layout. `make signoff THREADS=8` started on it in a clean
-clone at a50aff0 with an empty build folder and was in its global route
-when this was written; the views and figures below are release 1.4's.
+The mend has no signed-off layout. `make signoff` at ce4c06b from a clean
+checkout ended SIGNOFF FAIL on clock-pin slew at TT: the tree builder had
+left `u_bank3/rsp_beat[1]` on a branch net 43.6 um from its buffer, and its
+clock pin had 98.1 ps against 60 (runs/clock-slew.rst). The clock tree
+stage now moves every register that the builder leaves on a branch net to
+the nearest leaf net of its clock and gate (db56233). The layout of that
+flow has not reached sign-off, so the views and figures below are release
+1.4's.
 
 ## Release 1.4
 
@@ -204,7 +209,7 @@ setup slack was +1.7 ps at SS and hold +3.8 ps at FF, and its clock spread
 Figures come from the release 1.4 build (runs/release.rst, Release 1.4):
 the whole `signoff run --record` of `make signoff THREADS=8` at 73eecf5
 (`runs/signoff.csv`, excerpt in `runs/release-1.4_signoff.txt`). The RTL
-after it (the urgent drain mend) has no layout; its bench figures are equal
+after it (the urgent drain mend) has no signed-off layout; its bench figures are equal
 (runs/urgent-drain.rst). Timing and
 power rest on the SRAM macros' typical-only views, so they are estimates.
 
@@ -350,7 +355,7 @@ commit 9842c2b. The RTL changes since then are three from the rtl check of
 ae40945 (runs/port-defects.rst), the two mends of 53e8869
 (runs/ring-drain-defects.rst), the header priority mend of 84683bf
 (runs/header-priority.rst) and the urgent drain mend of cd5fe9e
-(runs/urgent-drain.rst, not yet laid out); the bench and mutants were run
+(runs/urgent-drain.rst, not yet signed off); the bench and mutants were run
 again on each.
 The outline is the one fixed at freeze: 308.88 x 154.71 um.
 
@@ -418,6 +423,11 @@ Open, and weaknesses, with their causes:
   share in copies, and the clock stage repeats the threshold swap's session
   start and its write onto a fresh copy of the routed database
   (`duplicates`), for the same reason.
+- Clock-pin slew at TT (60 ps at most) is judged by sign-off alone, since
+  the flow times SS and FF. The clock tree stage moves only registers that
+  the builder leaves on branch nets (one in the build of ce4c06b); a
+  register on a leaf net stays where the builder hung it, up to 32.2 um
+  from its buffer in that build (runs/clock-slew.rst).
 - The router reports design rules, not opens; `scripts/check_opens.py`
   checks the reroute stage, the hold ECO, the trim and the final database, but not
   the routing ECO, the slew splits or the metal-only ECO, whose opens are
