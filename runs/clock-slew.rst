@@ -53,8 +53,39 @@ buffers against 149).
      - 19.9 ps
      - 21.9 ps (``u_rsp_xbar/station[5].word[62]``)
 
+Layout
+------
+
+``make signoff THREADS=8`` went on at db56233 in the same build folder, so
+the stages from the clock tree on ran again. The global route ended with no
+overflow. After it the flow's own figures were setup +5.06 ps at SS and
+hold -70.67 ps at SS and -80.36 ps at FF (release 1.4's candidate: -46.23 ps
+at FF after the same step), on scan shift paths into the request
+crossbar's lane 7, whose clock reaches them through an 80 um branch to
+``clkbuf_leaf_107_clk``; the hold ECO repairs such paths later. The
+detailed route left 88 router violations for the ECO routes to clear. On
+the routed and extracted database setup was -26.02 ps at SS before the
+first threshold swap and +12.70 ps after it, and hold -51.62 ps at FF.
+
+The probe of clock-pin slew at TT was run on the detailed route's database
+with its own extraction (the flow's extraction rules, written to a SPEF and
+read back). ``u_bank3/rsp_beat[1]`` has 22.2 ps there, and the worst of the
+16,463 register clock pins is 30.8 ps
+(``u_port_b/g_entry[2].g_beat[0].data[21]``, behind a clock gate clone).
+The clock tree database before the mend was routed too by the same make
+rules, beside the mended layout's ECO stages, so that the probe could be
+compared with sign-off's 98.1 ps on the same pin; that route had not ended
+when this was written.
+
+The global route's own estimate is no guide here: read with the global
+route's guides it gave 9.6 ps for the pin before the mend.
+
 What was not run
 ----------------
 
-The placement estimate is far below sign-off's routed figure (38.0 against
-98.1 ps for the same pin), so the table shows the cause and not the margin.
+The layout of db56233 has not reached sign-off. Its ECO stages were running
+when this was written, so the figure that sign-off gives for clock-pin slew
+at TT on it is not known, and neither are the other checks on the new
+layout. The ECO routes take the wires of changed nets and of their
+neighbours up again, so a leaf net's wire can still change after the
+detailed route.

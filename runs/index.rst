@@ -827,12 +827,12 @@ report lines of each stage up to the reroute stage in
      - `clock-slew.rst <clock-slew.rst>`_
    * - layout of the branch-net register mend
      - db56233
-     - ``make signoff THREADS=8`` on the build folder of ce4c06b from the clock tree stage on (one register moved to a leaf net); in its global route when this row was written
-     -
-     -
-     -
-     -
-     -
+     - ``make signoff THREADS=8`` on the build folder of ce4c06b from the clock tree stage on (one register moved to a leaf net); global route without overflow, detailed route with 88 router violations, one threshold swap on the extracted wires; in the routing ECO when this row was written; worst register clock pin 30.8 ps at TT on the detailed route (probe)
+     - +12.70 (flow)
+     - 0
+     - -38.88 (SS), -51.62 (FF)
+     - 0
+     - 88 (router)
      - 76,506
-     -
+     - 28,246
      - `clock-slew.rst <clock-slew.rst>`_

@@ -31,8 +31,10 @@ left `u_bank3/rsp_beat[1]` on a branch net 43.6 um from its buffer, and its
 clock pin had 98.1 ps against 60 (runs/clock-slew.rst). The clock tree
 stage now moves every register that the builder leaves on a branch net to
 the nearest leaf net of its clock and gate (db56233). The layout of that
-flow has not reached sign-off, so the views and figures below are release
-1.4's.
+flow had reached the routing ECO when this was written. On its detailed
+route, read with the flow's extraction at TT, the register's clock pin has
+22.2 ps and the worst register clock pin 30.8 ps; sign-off has not run on
+it, so the views and figures below are release 1.4's.
 
 ## Release 1.4
 
