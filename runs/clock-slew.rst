@@ -69,13 +69,28 @@ first threshold swap and +12.70 ps after it, and hold -51.62 ps at FF.
 
 The probe of clock-pin slew at TT was run on the detailed route's database
 with its own extraction (the flow's extraction rules, written to a SPEF and
-read back). ``u_bank3/rsp_beat[1]`` has 22.2 ps there, and the worst of the
-16,463 register clock pins is 30.8 ps
-(``u_port_b/g_entry[2].g_beat[0].data[21]``, behind a clock gate clone).
-The clock tree database before the mend was routed too by the same make
-rules, beside the mended layout's ECO stages, so that the probe could be
-compared with sign-off's 98.1 ps on the same pin; that route had not ended
-when this was written.
+read back). The clock tree database before the mend was routed too, by the
+same make rules at ``THREADS=8`` beside the mended layout's ECO stages, so
+that the probe could be set against sign-off's 98.1 ps on the same pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route, extracted, TT
+     - ``u_bank3/rsp_beat[1]``
+     - worst register clock pin
+     - next worst
+   * - ce4c06b, before the mend
+     - 101.3 ps
+     - 101.3 ps (``u_bank3/rsp_beat[1]``)
+     - 53.1 ps (``u_port_a/beat_data_q[121]``)
+   * - db56233, after the mend
+     - 22.2 ps
+     - 30.8 ps (``u_port_b/g_entry[2].g_beat[0].data[21]``)
+     - 30.6 ps
+
+Before the mend the probe finds the one pin over 60 ps that sign-off found
+on the final database, 3.2 ps above sign-off's figure.
 
 The global route's own estimate is no guide here: read with the global
 route's guides it gave 9.6 ps for the pin before the mend.

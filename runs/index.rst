@@ -816,12 +816,12 @@ report lines of each stage up to the reroute stage in
      - `urgent-drain.rst <urgent-drain.rst>`_
    * - make signoff at ce4c06b
      - ce4c06b
-     - from a clean checkout, not run here: SIGNOFF FAIL on ``clocks`` slew at TT, 98.1 ps at one register clock pin against 60; rebuilt here up to the clock tree with ``THREADS=8`` to find the cause
+     - from a clean checkout, not run here: SIGNOFF FAIL on ``clocks`` slew at TT, 98.1 ps at one register clock pin against 60; rebuilt here with ``THREADS=8`` up to the detailed route to find the cause (probe at TT on it: 101.3 ps at that pin)
      -
      -
      -
-     -
-     -
+     - 0
+     - 87 (router)
      - 76,506
      -
      - `clock-slew.rst <clock-slew.rst>`_

@@ -429,7 +429,9 @@ Open, and weaknesses, with their causes:
   the flow times SS and FF. The clock tree stage moves only registers that
   the builder leaves on branch nets (one in the build of ce4c06b); a
   register on a leaf net stays where the builder hung it, up to 32.2 um
-  from its buffer in that build (runs/clock-slew.rst).
+  from its buffer in that build. On that build's detailed route, before the
+  mend, the next worst clock pin was on a leaf net 21.7 um from its buffer
+  and had 53.1 ps, 6.9 ps under the limit (runs/clock-slew.rst).
 - The router reports design rules, not opens; `scripts/check_opens.py`
   checks the reroute stage, the hold ECO, the trim and the final database, but not
   the routing ECO, the slew splits or the metal-only ECO, whose opens are
