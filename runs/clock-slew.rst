@@ -59,7 +59,7 @@ Layout
 ``make signoff THREADS=8`` went on at db56233 in the same build folder, so
 the stages from the clock tree on ran again. The global route ended with no
 overflow. After it the flow's own figures were setup +5.06 ps at SS and
-hold -70.67 ps at SS and -80.36 ps at FF (release 1.4's candidate: -46.23 ps
+hold -70.67 ps at SS and -80.36 ps at FF (release 1.3's candidate: -46.23 ps
 at FF after the same step), on scan shift paths into the request
 crossbar's lane 7, whose clock reaches them through an 80 um branch to
 ``clkbuf_leaf_107_clk``; the hold ECO repairs such paths later. The
