@@ -92,6 +92,12 @@ that the probe could be set against sign-off's 98.1 ps on the same pin:
 Before the mend the probe finds the one pin over 60 ps that sign-off found
 on the final database, 3.2 ps above sign-off's figure.
 
+``runs/clock-slew_route.png`` is the mended layout's detailed route
+(db56233), ``runs/clock-slew_congestion.png`` its global-route guide
+density, and ``runs/clock-slew_excerpts.txt`` holds the report lines of the
+clock tree stage, the global and detailed routes and the first threshold
+swap of both builds, and the probe's lines.
+
 The global route's own estimate is no guide here: read with the global
 route's guides it gave 9.6 ps for the pin before the mend.
 

@@ -29,6 +29,10 @@ its global-route guide density in ``runs/header-priority_congestion.png``,
 its reroute stage's database in ``runs/header-priority_route.png`` and
 report lines of each stage up to the reroute stage in
 ``runs/header-priority_excerpts.txt``.
+The layout run of the clock tree mend (db56233) has its detailed route in
+``runs/clock-slew_route.png``, its global-route guide density in
+``runs/clock-slew_congestion.png`` and report lines in
+``runs/clock-slew_excerpts.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -30,8 +30,9 @@ checkout ended SIGNOFF FAIL on clock-pin slew at TT: the tree builder had
 left `u_bank3/rsp_beat[1]` on a branch net 43.6 um from its buffer, and its
 clock pin had 98.1 ps against 60 (runs/clock-slew.rst). The clock tree
 stage now moves every register that the builder leaves on a branch net to
-the nearest leaf net of its clock and gate (db56233). The layout of that
-flow had reached the routing ECO when this was written. On its detailed
+the nearest leaf net of its clock and gate (db56233). The layout of
+`make signoff THREADS=8` at db56233 had reached the routing ECO when this
+was written. On its detailed
 route, read with the flow's extraction at TT, the register's clock pin has
 22.2 ps and the worst register clock pin 30.8 ps; sign-off has not run on
 it, so the views and figures below are release 1.4's.
@@ -429,8 +430,8 @@ Open, and weaknesses, with their causes:
   the flow times SS and FF. The clock tree stage moves only registers that
   the builder leaves on branch nets (one in the build of ce4c06b); a
   register on a leaf net stays where the builder hung it, up to 32.2 um
-  from its buffer in that build. On that build's detailed route, before the
-  mend, the next worst clock pin was on a leaf net 21.7 um from its buffer
+  from its buffer in that build. On the detailed route of ce4c06b's clock
+  tree (THREADS=8), before the mend, the next worst clock pin was on a leaf net 21.7 um from its buffer
   and had 53.1 ps, 6.9 ps under the limit (runs/clock-slew.rst).
 - The router reports design rules, not opens; `scripts/check_opens.py`
   checks the reroute stage, the hold ECO, the trim and the final database, but not
