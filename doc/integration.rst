@@ -35,16 +35,14 @@ are built by ``make views`` from the block's final database.
    * - Corners of the views
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The views and figures of these notes are those of the release 1.4 layout,
-the flow of commit 73eecf5 on the RTL of 84683bf (``runs/release.rst``,
-Release 1.4). The urgent drain mend that followed (README, Release 1.4) has
-no layout yet. It keeps every port, and the timing of its views is not
-known until it is laid out. The release's whole
+The views and figures of these notes are those of the release 1.5 layout,
+the flow of commit db56233 on the RTL of cd5fe9e (``runs/release.rst``,
+Release 1.5). The release's whole
 sign-off run ends SIGNOFF OPEN: every check passes but the specification's
 throughput goal, which is missed and stands in the pending list (README,
 Status). The project's own clock skew target of 60 ps is missed too: the
-register clock pins of ``clk`` spread 123.3 ps at SS. The port registers stay
-within 53.7 ps of the mean at SS, 49.3 ps at TT and 53.1 ps at FF (signoff's
+register clock pins of ``clk`` spread 125.9 ps at SS. The port registers stay
+within 47.0 ps of the mean at SS, 40.0 ps at TT and 36.6 ps at FF (signoff's
 bar 58.8 ps), which is what the port budgets below rest on. Every timing and power figure of the block rests on
 the SRAM macros' typical-only views and is an estimate.
 
@@ -108,19 +106,19 @@ partners outside are clocked together. In scan shift both clocks run at
      - Mean (ps)
    * - ``clk``
      - SS
-     - 291
-     - 483
-     - 390
+     - 265
+     - 438
+     - 364
    * - ``clk``
      - TT
-     - 216
-     - 382
-     - 293
+     - 205
+     - 342
+     - 275
    * - ``clk``
      - FF
-     - 175
-     - 329
-     - 239
+     - 169
+     - 289
+     - 227
    * - ``ring_clk``
      - SS
      - 108
@@ -128,18 +126,18 @@ partners outside are clocked together. In scan shift both clocks run at
      - 133
    * - ``ring_clk``
      - TT
-     - 79
+     - 80
      - 93
      - 98
    * - ``ring_clk``
      - FF
      - 64
      - 76
-     - 78
+     - 79
 
 Shortest and longest are the models' clock-tree paths, the larger of rise
 and fall, from the committed views, which ``make views`` built from the
-final database of the release 1.4 layout (``runs/release.rst``, Release 1.4)
+final database of the release 1.5 layout (``runs/release.rst``, Release 1.5)
 and its extracted parasitics. The mean is the
 mean clock arrival at the register clock pins that ``signoff`` reports for
 the same database. At every corner the mean for ``ring_clk`` lies a few
@@ -268,35 +266,35 @@ while the block is clocked in that mode.
      - Clock to output, SS (ps)
      - Clock to output, FF (ps)
    * - Host ports
-     - 158
-     - 181
-     - 519 to 839
-     - 314 to 507
+     - 185
+     - 171
+     - 487 to 877
+     - 298 to 532
    * - Flush interface
-     - 14
-     - 164
-     - 497 to 730
-     - 295 to 416
+     - 36
+     - 157
+     - 474 to 731
+     - 283 to 414
    * - Pass-through bus
-     - -40
-     - 181
-     - 497 to 648
-     - 301 to 386
+     - 54
+     - 174
+     - 499 to 648
+     - 303 to 393
    * - Register ring
      - 376
-     - 43
-     - 263 to 412
-     - 148 to 212
+     - 41
+     - 264 to 431
+     - 151 to 219
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - -38
-     - 172
-     - 639 to 710
-     - 394 to 443
+     - -35
+     - 166
+     - 604 to 691
+     - 369 to 435
    * - ``scan_in[8]``, ``scan_out[8]``
-     - 12
-     - 27
-     - 357 to 359
-     - 203 to 209
+     - 9
+     - 31
+     - 366
+     - 205 to 210
 
 .. end of the timing at the pins
 
@@ -311,12 +309,12 @@ in ``views/``.
 
 With L the mean insertion delay, an input meets its budget when its setup
 plus L is within the inside budget, and an output when its clock-to-output
-less L is. At SS, L is 390 ps for ``clk`` and 133 ps for ``ring_clk``
-(signoff's clock arrival figures of the release 1.4 layout,
+less L is. At SS, L is 364 ps for ``clk`` and 133 ps for ``ring_clk``
+(signoff's clock arrival figures of the release 1.5 layout,
 ``runs/release.rst``), and every group meets its budget. The host inputs
-have the least room (158 + 390 = 548 ps against 611), and the flush inputs
-next (14 + 390 = 404 ps against 491). At FF,
-L is 239 ps for ``clk`` and 78 ps for ``ring_clk``, and every hold constraint
+have the least room (185 + 364 = 549 ps against 611), and the flush inputs
+next (36 + 364 = 400 ps against 491). At FF,
+L is 227 ps for ``clk`` and 79 ps for ``ring_clk``, and every hold constraint
 is below the L of its clock, so an outside register clocked with the
 block's port registers holds its data long enough. Every input and output
 that meets logic has a ``BUFx4_ASAP7_75t_L`` port buffer, the driver that
@@ -338,7 +336,7 @@ every chain inverts and its contents are checked on the netlist and never
 in the RTL. The chain order is that of the delivered netlist. No chain ends
 on the first stage of a synchronizer.
 
-.. list-table:: Scan chains of the final database of the release 1.4 layout (runs/release.rst)
+.. list-table:: Scan chains of the final database of the release 1.5 layout (runs/release.rst)
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -423,7 +421,7 @@ change, since SI and SE are on tie nets: SI onto the QN net of a chain
 neighbour, its QN onto the next flop's SI, and SE onto ``scan_en``.
 
 Sign-off. The spare cells have open outputs and tied inputs.
-``signoff`` reads them without an entry (the layout's sign-off, Release 1.4
+``signoff`` reads them without an entry (the layout's sign-off, Release 1.5
 record in ``runs/release.rst``).
 
 A metal-only fix. Write a change file (one command a line)::
@@ -443,13 +441,13 @@ with ``signoff run signoff/kenai_wcu_eco.toml``: the same limits, and
 functional change also puts its resynthesised netlist under ``[files]
 synth``. The rehearsal is in ``runs/eco-metal.rst``.
 
-Where the clusters are (from the spares stage of the release 1.4 build,
+Where the clusters are (from the spares stage of the release 1.5 build,
 ``runs/release.rst``; the table is written by ``make spares-table``):
 
 .. spare table: generated by scripts/spares_table from the spares stage's report; do not edit
 
 Every cluster holds 2 INVx2_ASAP7_75t_L, 1 BUFx2_ASAP7_75t_L, 1 BUFx4_ASAP7_75t_L, 2 NAND2x1_ASAP7_75t_L, 1 NOR2x1_ASAP7_75t_L, 1 AO21x1_ASAP7_75t_L, 1 OA21x2_ASAP7_75t_L, 1 XOR2x1_ASAP7_75t_L, 2 SDFHx1_ASAP7_75t_L, and two TIELOx1_ASAP7_75t_L tie cells.
-62 clusters, 744 spare cells (124 flops) and 124 tie cells among 84830 cells after the spares stage (0.88% spare cells). Places are the lower-left corner of the cluster's lower row, in um from the die's origin.
+62 clusters, 744 spare cells (124 flops) and 124 tie cells among 84827 cells after the spares stage (0.88% spare cells). Places are the lower-left corner of the cluster's lower row, in um from the die's origin.
 
 .. list-table::
    :header-rows: 1
@@ -798,10 +796,10 @@ dense over the whole outline.
    * - ``VDD``
      - 1.60% (11.2 mV)
      - 3%
-     - Whole sign-off run of the release 1.4 layout (``runs/release.rst``),
+     - Whole sign-off run of the release 1.5 layout (``runs/release.rst``),
        on its final database
    * - ``VSS``
-     - 1.78% (12.5 mV)
+     - 1.78% (12.4 mV)
      - 3%
      - As above
 
@@ -909,8 +907,8 @@ input's driving cell, the clock port's too, into every arc.
 models. ``signoff`` rebuilds nothing, but its ``rebuilt`` check holds those
 copies equal to the ones that ``make views`` has just built, the Liberty
 figures within 1% or 0.5 ps. The committed copies were built from the
-final database of the release 1.4 layout (``runs/release.rst``, flow of
-commit 73eecf5), whose whole sign-off run ended SIGNOFF OPEN on the
+final database of the release 1.5 layout (``runs/release.rst``, flow of
+commit db56233), whose whole sign-off run ended SIGNOFF OPEN on the
 throughput goal alone.
 ``make signoff`` copies the
 views that it builds into ``views/`` before its sign-off run, and a release

@@ -101,12 +101,34 @@ swap of both builds, and the probe's lines.
 The global route's own estimate is no guide here: read with the global
 route's guides it gave 9.6 ps for the pin before the mend.
 
+Sign-off
+--------
+
+``make signoff THREADS=8`` at a1deaed, whose stage inputs are those of
+db56233, went on in the same build folder from the threshold swap after the
+routing ECO to the whole sign-off run; this layout is release 1.5
+(runs/release.rst, Release 1.5). The routing ECO's detailed route had
+written its database and its extraction before it was stopped in its
+closing timing report, so make took that stage as built. The sign-off run
+passes ``clocks``, both items that failed at ce4c06b among them::
+
+   slew/func/TT: 29.969 ps (at most 60), u_port_b/g_entry[2].g_beat[0].data[21]$_DFF_P_/CLK; 0 of 16463 pins over
+   slew/shift/TT: 29.969 ps (at most 60), u_port_b/g_entry[2].g_beat[0].data[21]$_DFF_P_/CLK; 0 of 16463 pins over
+
+The whole run ends SIGNOFF OPEN on the specification's throughput goal
+alone. The probe, run on the final database with the sign-off run's TT
+extraction, gives the same worst pin at 30.0 ps and 20.2 ps for
+``u_bank3/rsp_beat[1]``, on its leaf net 21.4 um from the leaf buffer.
+The worst pins are registers of port B's write entries on a clock gate's
+leaf net.
+
 What was not run
 ----------------
 
-The layout of db56233 has not reached sign-off. Its ECO stages were running
-when this was written, so the figure that sign-off gives for clock-pin slew
-at TT on it is not known, and neither are the other checks on the new
-layout. The ECO routes take the wires of changed nets and of their
-neighbours up again, so a leaf net's wire can still change after the
-detailed route.
+The flow itself does not time clock-pin slew at TT: it times SS and FF, and
+only the sign-off run judges this item. The probe is outside the tree and
+lists the worst 12 pins and the named register; it was run on the clock
+tree database, the detailed routes of both builds and the final database
+of the mended one, not on the ECO stages between them. The clock tree stage
+moves registers off branch nets only; registers on leaf nets stay where the
+builder hung them.

@@ -8,10 +8,12 @@ after synthesis and include the 24 macros. Hold is judged only
 after the clock tree, and overflow and DRC only after routing, so those
 columns stay empty until then. Area is the placed standard-cell and macro
 area. The routed layout picture of the latest release is ``runs/final.png``
-(the release 1.4 layout, spare clusters in orange), and
+(the release 1.5 layout, spare clusters in orange), and
 ``runs/congestion.png`` is the global-route guide density of the same build;
-``runs/release-1.4_signoff.txt`` holds report excerpts of its last stages,
-own checks and sign-off runs. Release 1.3's pictures are
+``runs/release-1.5_signoff.txt`` holds report excerpts of its stages after
+the routing ECO, own checks and sign-off run. Release 1.4's pictures are
+``runs/release-1.4_final.png`` and ``runs/release-1.4_congestion.png``, with
+its excerpts in ``runs/release-1.4_signoff.txt``. Release 1.3's pictures are
 ``runs/release-1.3_final.png`` and ``runs/release-1.3_congestion.png``, and
 ``runs/release-1.3_signoff.txt`` and ``runs/release-1.2_signoff.txt`` hold
 the excerpts of releases 1.3 and 1.2. ``runs/trial-1.2_spares.png`` is the release 1.2
@@ -29,9 +31,10 @@ its global-route guide density in ``runs/header-priority_congestion.png``,
 its reroute stage's database in ``runs/header-priority_route.png`` and
 report lines of each stage up to the reroute stage in
 ``runs/header-priority_excerpts.txt``.
-The layout run of the clock tree mend (db56233) has its detailed route in
-``runs/clock-slew_route.png``, its global-route guide density in
-``runs/clock-slew_congestion.png`` and report lines in
+The layout run of the clock tree mend (db56233), which became release 1.5,
+has its detailed route in ``runs/clock-slew_route.png``, its global-route
+guide density in ``runs/clock-slew_congestion.png`` (the same picture as
+``runs/congestion.png``) and report lines up to the detailed route in
 ``runs/clock-slew_excerpts.txt``.
 
 .. list-table::
@@ -831,7 +834,7 @@ The layout run of the clock tree mend (db56233) has its detailed route in
      - `clock-slew.rst <clock-slew.rst>`_
    * - layout of the branch-net register mend
      - db56233
-     - ``make signoff THREADS=8`` on the build folder of ce4c06b from the clock tree stage on (one register moved to a leaf net); global route without overflow, detailed route with 88 router violations, one threshold swap on the extracted wires; in the routing ECO when this row was written; worst register clock pin 30.8 ps at TT on the detailed route (probe)
+     - ``make signoff THREADS=8`` on the build folder of ce4c06b from the clock tree stage on (one register moved to a leaf net); global route without overflow, detailed route with 88 router violations, one threshold swap on the extracted wires; went on to the routing ECO's detailed route; worst register clock pin 30.8 ps at TT on the detailed route (probe)
      - +12.70 (flow)
      - 0
      - -38.88 (SS), -51.62 (FF)
@@ -840,3 +843,14 @@ The layout run of the clock tree mend (db56233) has its detailed route in
      - 76,506
      - 28,246
      - `clock-slew.rst <clock-slew.rst>`_
+   * - release 1.5 layout
+     - a1deaed
+     - the same build from the threshold swap after the routing ECO on, ``make signoff THREADS=8``: SIGNOFF OPEN, 28 checks passed, open only on the throughput goal; clock-pin slew at TT 30.0 ps at worst; own checks pass but ``check-clock-final`` (125.9 ps)
+     - +14.7 (sign-off)
+     - 0
+     - +10.1 (SS), +8.8 (FF)
+     - 0
+     - 0
+     - 76,506
+     - 28,470
+     - `release.rst <release.rst>`_

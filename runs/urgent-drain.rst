@@ -144,4 +144,9 @@ Layout
 ------
 
 The mend changes the RTL, so it needs a new layout. Release 1.4 is the
-layout of 84683bf's RTL and still drains the second line.
+layout of 84683bf's RTL and still drains the second line. Release 1.5 is
+the layout of the mended RTL (runs/release.rst, Release 1.5): its whole
+sign-off run, with the bench, gate-level simulation, coverage and mutants
+on this RTL, ends SIGNOFF OPEN on the specification's throughput goal
+alone. ``make signoff`` at ce4c06b had failed on clock-pin slew first
+(runs/clock-slew.rst).

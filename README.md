@@ -10,32 +10,43 @@ bank cycles. It is one flat ASAP7 block with 24 SRAM macros, clocked at
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of release 1.4 (macros dark, standard
+The picture is the final database of release 1.5 (macros dark, standard
 cells light, spare cell clusters orange, pins red).
 
-## After release 1.4
+## Release 1.5
 
-The RTL of commit cd5fe9e (merged in a50aff0) mends a defect that every
-release so far has had, release 1.4 included (runs/urgent-drain.rst). When
-a write found both ways of its set dirty, the bank drained one line for it,
-and the flush unit then drained the set's other dirty line too, ahead of
-the waiting commit, with `fl_req` low and CONFIG flush_enable 0 as well.
-The interface (Meeting cases) drains one. An urgent drain now runs only
-while both ways of the set are dirty. The starve and flush tests count the
-drains and fail on the RTL before the mend. It costs flash traffic and two
-cycles of the waiting commit, not data.
+Release 1.5 is the layout of the RTL of commit cd5fe9e (merged in a50aff0),
+which mends a defect that every release up to 1.4 had
+(runs/urgent-drain.rst). When a write found both ways of its set dirty, the
+bank drained one line for it, and the flush unit then drained the set's
+other dirty line too, ahead of the waiting commit, with `fl_req` low and
+CONFIG flush_enable 0 as well. The interface (Meeting cases) drains one. An
+urgent drain now runs only while both ways of the set are dirty. The starve
+and flush tests count the drains and fail on the RTL before the mend. It
+costs flash traffic and two cycles of the waiting commit, not data.
 
-The mend has no signed-off layout. `make signoff` at ce4c06b from a clean
-checkout ended SIGNOFF FAIL on clock-pin slew at TT: the tree builder had
-left `u_bank3/rsp_beat[1]` on a branch net 43.6 um from its buffer, and its
+It was built by the flow of commit db56233 (runs/release.rst, Release 1.5).
+`make signoff` at ce4c06b, the same RTL with the flow before it, ended
+SIGNOFF FAIL on clock-pin slew at TT: the tree builder had left
+`u_bank3/rsp_beat[1]` on a branch net 43.6 um from its buffer, and its
 clock pin had 98.1 ps against 60 (runs/clock-slew.rst). The clock tree
 stage now moves every register that the builder leaves on a branch net to
-the nearest leaf net of its clock and gate (db56233). The layout of
-`make signoff THREADS=8` at db56233 had reached the routing ECO when this
-was written. On its detailed
-route, read with the flow's extraction at TT, the register's clock pin has
-22.2 ps and the worst register clock pin 30.8 ps; sign-off has not run on
-it, so the views and figures below are release 1.4's.
+the nearest leaf net of its clock and gate; in this build it moved that one
+register. The build folder began as a rebuild of ce4c06b with `THREADS=8`
+up to the clock tree stage; `make signoff THREADS=8` at db56233 went on
+from the clock tree stage to the routing ECO, and at a1deaed (the same
+stage inputs) from there to the whole sign-off run.
+
+The whole sign-off run ends **SIGNOFF OPEN**: 28 checks pass, `lock`
+judged, and the one open item is the specification's throughput goal
+`bench_one_beat_writes_per_cycle` (0.76 against 2.0), which stands in
+`signoff/pending` (Status). Only SIGNOFF PASS is signed off, so release 1.5
+is not signed off, and it has no release tag. Clock-pin slew at TT is 30.0
+ps at worst (at most 60), at `u_port_b/g_entry[2].g_beat[0].data[21]`.
+Setup slack is +14.7 ps at SS and hold slack at least +8.8 ps at every
+corner, above the 10 ps and 5 ps that doc/plan.rst (Sign-off margins) asks.
+The own checks pass except the clock skew target (125.9 ps against 60), so
+`make signoff` ends with status 2.
 
 ## Release 1.4
 
@@ -209,33 +220,32 @@ setup slack was +1.7 ps at SS and hold +3.8 ps at FF, and its clock spread
 
 ## Targets and results
 
-Figures come from the release 1.4 build (runs/release.rst, Release 1.4):
-the whole `signoff run --record` of `make signoff THREADS=8` at 73eecf5
-(`runs/signoff.csv`, excerpt in `runs/release-1.4_signoff.txt`). The RTL
-after it (the urgent drain mend) has no signed-off layout; its bench figures are equal
-(runs/urgent-drain.rst). Timing and
+Figures come from the release 1.5 build (runs/release.rst, Release 1.5):
+the whole `signoff run --record` of `make signoff THREADS=8` at a1deaed
+(`runs/signoff.csv`, excerpt in `runs/release-1.5_signoff.txt`). Timing and
 power rest on the SRAM macros' typical-only views, so they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +14.0 ps at SS, +178.9 ps at TT, +246.4 ps at FF | `signoff` slack |
-| hold | met at every corner | +5.3 ps at SS, +7.2 ps at TT, +6.8 ps at FF | `signoff` slack |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | setup slack +14.7 ps at SS, +170.8 ps at TT, +247.4 ps at FF | `signoff` slack |
+| hold | met at every corner | +10.1 ps at SS, +13.4 ps at TT, +8.8 ps at FF | `signoff` slack |
 | throughput, full-mask writes of 1 to 4 beats | one beat per cycle on each port, 2.0 in all, at any `INFLIGHT_ENTRIES` (goal `bench_one_beat_writes_per_cycle`) | **missed**: 0.76 for one beat in the sign-off run; 2.000 for 4-beat lines, 1.760, 1.333 and 0.760 for 3, 2 and 1 beats at 5 entries; 1.253 to 0.440 at 3 entries (RTL of 039fdb9) | `signoff` goals, bench `+test=workload`; runs/entries.rst |
 | read-hit latency, every bank | at most 7 cycles | 7 on each of banks 0 to 7, RTL and final netlist | bench, gatesim, runs/latency.rst |
 | read-hit latency, forwarded | at most 7 cycles | 7 | bench, gatesim |
 | coverage | 90% of lines and branches | 100% of 1,157 lines and 100% of 491 branches | `signoff` coverage |
-| mutants | | 30 of 30 caught, 20 of 20 in control logic (1 proved equivalent, 3 set aside by the tool's rule) | `signoff` mutants |
-| cells | about 50,000 (ceiling 100,000) | 76,548 after synthesis; 95,963 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
+| mutants | | 30 of 30 caught (1 proved equivalent), 19 of 20 in control logic (2 set aside by the tool's rule; survivor 108, Status) | `signoff` mutants |
+| cells | about 50,000 (ceiling 100,000) | 76,482 after synthesis; 94,655 in the final database without fill, decap and taps | `signoff` size, `make check-vt-final` |
 | starting utilization | 52% | 52.0% in the frozen outline, 60.8% placed at the end | `make check-floorplan-final` |
 | die area | 47,788 um2 at most | 47,787 um2 (308.88 x 154.71 um) | `signoff` goals |
-| SLVT share | at most 32% of cells | 0.63% | `make check-vt-final` |
+| SLVT share | at most 32% of cells | 0.78% | `make check-vt-final` |
 | routing | no overflow, no DRC | no global-route overflow; no router marker, open or rule violation; the deck's 100 windows clean | `signoff` routing and drc |
 | LVS | clean | passes | `signoff` lvs |
 | static IR drop | at most 3% per rail | 1.60% VDD, 1.78% VSS | `signoff` ir |
-| power | | 132.5 mW at TT on the workload test | `signoff` power |
-| slew | 320 ps at most | no pin over; worst 298.0 ps at SS, 284.1 at TT, 289.7 at FF; output ports 85.7 ps at most | `signoff` electrical, `make check-port-slew` |
+| power | | 132.2 mW at TT on the workload test | `signoff` power |
+| slew | 320 ps at most | no pin over; worst 283.2 ps at SS, 276.5 at TT, 284.5 at FF; output ports 86.9 ps at most | `signoff` electrical, `make check-port-slew` |
 | port buffers | a buffer at each port that switches | every port | `signoff` electrical |
-| clock skew | 60 ps target at SS (own) | **missed**: register clock pins spread 123.3 ps at SS (insertion 349.8 to 473.1 ps, spare flops inside it); port registers within 53.7 ps of the mean at SS, 49.3 at TT and 53.1 at FF (at most 58.8) | `make check-clock-final`, `signoff` clocks |
+| clock skew | 60 ps target at SS (own) | **missed**: register clock pins spread 125.9 ps at SS (insertion 314.7 to 440.6 ps, spare flops inside it); port registers within 47.0 ps of the mean at SS, 40.0 at TT and 36.6 at FF (at most 58.8) | `make check-clock-final`, `signoff` clocks |
+| clock-pin slew | 60 ps at most at TT (sign-off's bar) | 30.0 ps at worst, 0 of 16,463 register clock pins over | `signoff` clocks |
 | scan | nine chains shift | all nine chains shift on the final netlist | `make check-scan-final` |
 | signoff | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks passed, `lock` judged, open only on the throughput goal | `signoff run --record` |
 
@@ -282,7 +292,7 @@ three fit the machine side by side.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place` | one flow stage each, saving its database under `build/kenai_wcu` |
 | `make spares` | the spare cell clusters of `flow/spares.txt`, fixed, after placement and before the clock tree |
-| `make cts`, `grt`, `route` | clock tree with repair, global route with design, setup and hold repair and then design and setup repair again, detailed route |
+| `make cts`, `grt`, `route` | clock tree with repair, every register that the tree builder leaves on a branch net moved to the nearest leaf net of its clock and gate, global route with design, setup and hold repair and then design and setup repair again, detailed route |
 | `make eco`, `eco-route`, `eco-swap`, `eco-slew`, `eco-reroute`, `eco-hold`, `eco-trim`, `eco-clock`, `eco-last-swap` | the ECO on the routed database: setup repair by threshold swap on the extracted wires, then port buffers, design rules, setup and hold with the changed nets routed again, then threshold swaps once more clear of the hold paths, then a buffer halfway along each net still within 10% of the slew limit, with only the split nets routed again, then every open net and every net of the clock rule routed again at the default width, then hold at both corners on the extracted wires with only the changed nets routed again, then each hold cell on a path below the setup margin taken out where hold keeps its margin without it, or else given a faster delay cell, with only the changed nets routed again, then the clock cells of port registers (the heads of the scan chains included) more than 5% of the period less 5 ps after the mean clock arrival swapped to SLVT, leaf buffers first, with the capture clocks of registers left below 5 ps of hold swapped too, then threshold swaps once more for setup, clear of the hold paths with less than 10 ps |
 | `make eco-fix` | a trial stage outside the chain: design rules and hold again on the routing ECO's extracted wires, with the changed nets and their neighbours routed again; it made slew worse (runs/release.rst) |
 | `make final`, `gds` | fill and decap, and the GDS stream |
@@ -347,10 +357,11 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it is installed
 
 ## Status
 
-Release 1.4 (layout of the flow of 73eecf5, RTL of 84683bf) ends SIGNOFF
-OPEN on the specification's throughput goal alone, as releases 1.3 (flow of
-7d253d3, RTL of 53e8869) and 1.2 (flow of db4f535, RTL of ae40945) did, so
-none of them is signed off; release 1.1
+Release 1.5 (layout of the flow of db56233, RTL of cd5fe9e) ends SIGNOFF
+OPEN on the specification's throughput goal alone, as releases 1.4 (flow of
+73eecf5, RTL of 84683bf), 1.3 (flow of 7d253d3, RTL of 53e8869) and 1.2
+(flow of db4f535, RTL of ae40945) did, so none of them is signed off;
+release 1.1
 (44502c2) is the last release whose sign-off run ends SIGNOFF PASS, as
 release 1.0's (3f77cfa) did. RTL freeze was declared at the RTL of
 commit 9842c2b. The RTL changes since then are three from the rtl check of
@@ -358,8 +369,8 @@ commit 9842c2b. The RTL changes since then are three from the rtl check of
 ae40945 (runs/port-defects.rst), the two mends of 53e8869
 (runs/ring-drain-defects.rst), the header priority mend of 84683bf
 (runs/header-priority.rst) and the urgent drain mend of cd5fe9e
-(runs/urgent-drain.rst, not yet signed off); the bench and mutants were run
-again on each.
+(runs/urgent-drain.rst, laid out in release 1.5); the bench and mutants
+were run again on each.
 The outline is the one fixed at freeze: 308.88 x 154.71 um.
 
 The flow runs on committed files from synthesis to the GDS and the views,
@@ -381,38 +392,41 @@ access (DRT-1231), the make rule starts it again with that cell's
 surroundings cleared, and the third attempt routes every signal net again
 (release 1.3 was built with four attempts, the third also a clearing one,
 and none of its ECO routes needed a third; in release 1.4 the slew splits,
-the reroute stage and the hold ECO each needed the third).
+the reroute stage and the hold ECO each needed the third; in release 1.5
+the slew splits needed the second and every other ECO route one).
 
 `signoff/pending` holds two rows, the specification's throughput goal and
 the project's own clock skew target.
 Open, and weaknesses, with their causes:
 
-- Clock skew (own target): 123.3 ps at SS in release 1.4, 126.6 ps in
-  release 1.3, 149.8 ps in release 1.2, 83.2 ps in release 1.1 and 109.5 ps
-  in release 1.0, against 60 ps (`make check-clock-final` fails). In release
-  1.4 the spread is 122.4 ps at the clock tree stage, grows 40 ps at the
-  detailed route, loses 17 ps where the reroute stage takes the register
-  tree's upper nets off the double-width rule, and 19 ps at the clock stage
-  (runs/release.rst, Release 1.4). Eight attempts at the
+- Clock skew (own target): 125.9 ps at SS in release 1.5, 123.3 ps in
+  release 1.4, 126.6 ps in release 1.3, 149.8 ps in release 1.2, 83.2 ps in
+  release 1.1 and 109.5 ps in release 1.0, against 60 ps (`make
+  check-clock-final` fails). In release 1.5 the spread is 100.2 ps at the
+  clock tree stage, grows 31 ps at the detailed route and loses 2.4 ps where
+  the reroute stage takes the register tree's upper nets off the
+  double-width rule; the clock stage swapped nothing (runs/release.rst,
+  Release 1.5). Eight attempts at the
   clock tree stage and one after routing are recorded in
   runs/clock-skew.rst. The miss stands in `signoff/pending` under the key
   `flow:check-clock-final`. `signoff` reads a key that is not one of its
   own configurations as the project's and judges nothing under it; a row
   under its `clocks` check would fail, since that check passes.
 - Port skew: sign-off's bar for the port registers of `clk` (58.8 ps from
-  the mean) is met in release 1.4 with 5.1 ps left at SS (53.7 ps), 9.5 at TT
-  and 5.7 at FF, and only through the clock stage, which swaps clock
-  buffers on the late registers' paths after routing. The tree itself left
-  two heads of scan chains up to 73.5 ps late at SS (in release 1.3 one
-  eighth of the register tree up to 76.3 ps); the clock tree stage does not
-  aim at the port registers' spread. The clock stage works at SS alone and
+  the mean) is met in release 1.5 with 11.8 ps left at SS (47.0 ps), 18.8 at
+  TT and 22.2 at FF, with no clock stage swap. In release 1.4 it was met
+  with 5.1 ps left at SS and only through the clock stage, which swaps clock
+  buffers on the late registers' paths after routing: there the tree itself
+  left two heads of scan chains up to 73.5 ps late at SS (in release 1.3
+  one eighth of the register tree up to 76.3 ps). The clock tree stage does
+  not aim at the port registers' spread. The clock stage works at SS alone and
   counts 1,973 port registers where sign-off counts 1,875, and the stage
   that missed the chain heads gave release 1.3's run 4.7 ps less than
   sign-off's figure at SS, probably for that reason (not traced).
-- Hold at SS is +5.3 ps in release 1.4, 0.3 ps above the 5 ps of
-  doc/plan.rst, and +6.8 ps at FF: the clock stage's capture clock repair
-  stops at 5 ps, and its worst paths are scan shift paths into port A's
-  entry registers. In release 1.3 hold at FF was +6.1 ps.
+- Hold is +10.1 ps at SS and +8.8 ps at FF in release 1.5, 3.8 ps above
+  the 5 ps of doc/plan.rst at FF. In release 1.4 hold at SS was +5.3 ps,
+  0.3 ps above it: the clock stage's capture clock repair stops at 5 ps.
+  In release 1.3 hold at FF was +6.1 ps.
 - The clock rule (`flow/clock_rule.tcl`) is still assigned at the global
   route and taken off again by the reroute stage, because its wires break
   the deck's M5 rules; dropping it at the global route needs the whole
@@ -427,11 +441,12 @@ Open, and weaknesses, with their causes:
   start and its write onto a fresh copy of the routed database
   (`duplicates`), for the same reason.
 - Clock-pin slew at TT (60 ps at most) is judged by sign-off alone, since
-  the flow times SS and FF. The clock tree stage moves only registers that
-  the builder leaves on branch nets (one in the build of ce4c06b); a
-  register on a leaf net stays where the builder hung it, up to 32.2 um
-  from its buffer in that build. On the detailed route of ce4c06b's clock
-  tree (THREADS=8), before the mend, the next worst clock pin was on a leaf net 21.7 um from its buffer
+  the flow times SS and FF; release 1.5 has 30.0 ps at worst. The clock
+  tree stage moves only registers that the builder leaves on branch nets
+  (one in this build); a register on a leaf net stays where the builder
+  hung it, up to 32.2 um from its buffer in the clock tree database of
+  ce4c06b. On the detailed route of that clock tree (THREADS=8), before the
+  mend, the next worst clock pin was on a leaf net 21.7 um from its buffer
   and had 53.1 ps, 6.9 ps under the limit (runs/clock-slew.rst).
 - The router reports design rules, not opens; `scripts/check_opens.py`
   checks the reroute stage, the hold ECO, the trim and the final database, but not
@@ -452,27 +467,29 @@ Open, and weaknesses, with their causes:
   Clearing only the named cell's surroundings does not reach the next pin.
   In release 1.3 the slew splits needed a second attempt and every other
   ECO route one.
-- The flow's own figures after the last threshold swap are 0.6 ps (setup)
-  above sign-off's at SS and equal for hold in release 1.4, equal to 0.01
+- The flow's own figures after the last threshold swap are 0.2 ps (setup)
+  under sign-off's at SS and equal for hold in release 1.5, 0.6 ps (setup)
+  above sign-off's and equal for hold in release 1.4, equal to 0.01
   ps in release 1.3; in release 1.2 they were 1.2 ps (setup) and 1.7 ps
   (hold) under sign-off's at SS. The cause was not traced.
 - The DRC deck has read 236 of the die's 496 windows of the release 1.4
   layout, with no marker: the sign-off run's default draw and seeds 1 to 3
   (runs/drc-windows.rst, Release 1.4). The other 260 have not been read.
 - Spare flops: all 124 are on `clk`; a fix in the `ring_clk` domain has no
-  spare flop on its clock. In release 1.4 they arrive 36.4 ps before to
-  74.2 ps after the register mean.
+  spare flop on its clock. In release 1.5 they arrive 38.9 ps before to
+  69.1 ps after the register mean.
 - Two builds repeated every stage from synthesis to the slew splits in
-  release 1.1 (runs/release.rst). The stages of releases 1.2 to 1.4 were
+  release 1.1 (runs/release.rst). The stages of releases 1.2 to 1.5 were
   built once; release 1.2's reroute stage ran twice at once in the same
   folder by mistake, and the database left passed the open check.
-- The cell count is 76,548 against about 50,000, mostly in the two ports
+- The cell count is 76,482 in release 1.5 against about 50,000, mostly in the two ports
   (runs/entries.rst).
-- Mutants: in the release 1.4 run, as in release 1.3's, 1 mutant was
-  proved equivalent and 3 in control logic were set aside by the tool's
-  rule without a proof (by the tool's note, each changes only a RAM's idle
-  pins, unused reads, the order of words or scan mode); they were not read
-  further.
+- Mutants: in the release 1.5 run 1 mutant was proved equivalent and 2 in
+  control logic (93, 105) were set aside by the tool's rule without a proof
+  (by the tool's note, each changes only a RAM's idle pins, unused reads,
+  the order of words or scan mode), and control mutant 108 survived (the
+  CI bullet below); in the release 1.4 and 1.3 runs 3 were set aside and
+  none survived. The set-aside mutants were not read further.
 - Throughput (specification's target, missed): one-beat full-mask writes
   reach 0.760 beats per cycle on both ports together against 2.0, and only
   4-beat lines at five or more entries reach 2.0 (runs/entries.rst). An
