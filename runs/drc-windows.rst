@@ -75,6 +75,28 @@ marker in any; whether they are the same windows was not compared. The
 other 291 windows have not been read.
 
 
+Release 1.5
+-----------
+
+On the release 1.5 layout (runs/release.rst, Release 1.5), on 27 December:
+``make drc-seeds DRC_SEEDS="1 2 3" DRC_JOBS=4``, one seed after another,
+each in its own folder (794 s, 843 s and 857 s of the check), beside a CI
+rehearsal, then ``scripts/drc_windows`` over those three folders and the
+whole sign-off run's (default draw):
+
+.. code-block:: text
+
+   build/signoff/full: status pass, 0 markers, 100 windows, 100 new, union 100 of 496
+   build/signoff/drc_seed_1: status pass, 0 markers, 100 windows, 60 new, union 160 of 496
+   build/signoff/drc_seed_2: status pass, 0 markers, 100 windows, 47 new, union 207 of 496
+   build/signoff/drc_seed_3: status pass, 0 markers, 100 windows, 28 new, union 235 of 496
+   union: 235 of 496 windows (47.4%)
+   not read: 261 windows
+
+The deck read 235 windows of this layout with no marker. The other 261
+windows have not been read. ``make drc-seeds`` itself ran
+``scripts/drc_windows`` over the three seed folders alone (205 windows).
+
 Release 1.4
 -----------
 

@@ -854,3 +854,14 @@ guide density in ``runs/clock-slew_congestion.png`` (the same picture as
      - 76,506
      - 28,470
      - `release.rst <release.rst>`_
+   * - DRC draws on the release 1.5 layout
+     - a1deaed
+     - ``signoff run --only drc`` with seeds 1 to 3 (``make drc-seeds``): 0 markers; with the sign-off run's draw, 235 of 496 windows read
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `drc-windows.rst <drc-windows.rst>`_

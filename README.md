@@ -472,9 +472,9 @@ Open, and weaknesses, with their causes:
   above sign-off's and equal for hold in release 1.4, equal to 0.01
   ps in release 1.3; in release 1.2 they were 1.2 ps (setup) and 1.7 ps
   (hold) under sign-off's at SS. The cause was not traced.
-- The DRC deck has read 236 of the die's 496 windows of the release 1.4
+- The DRC deck has read 235 of the die's 496 windows of the release 1.5
   layout, with no marker: the sign-off run's default draw and seeds 1 to 3
-  (runs/drc-windows.rst, Release 1.4). The other 260 have not been read.
+  (runs/drc-windows.rst, Release 1.5). The other 261 have not been read.
 - Spare flops: all 124 are on `clk`; a fix in the `ring_clk` domain has no
   spare flop on its clock. In release 1.5 they arrive 38.9 ps before to
   69.1 ps after the register mean.
@@ -564,6 +564,12 @@ Open, and weaknesses, with their causes:
   run on the layout of the mended RTL.
 - The SRAM macros have typical views only, so every timing and power figure
   is an estimate.
+- CI took 41.0 minutes in a rehearsal on a clean clone of f6a38da with an
+  empty HOME, beside the DRC draws of release 1.5, and 54.3 minutes on
+  db56233 (the clock tree stage's mend) beside two layout runs; each time
+  bench 16 of 16, coverage, mutants 30 of 30 caught with 1 equivalent, and
+  19 of 20 in control logic with 2 set aside, survivor 108 as below. The
+  commits after f6a38da change README.md, doc/ and runs/ only.
 - CI took 35.2 minutes in a rehearsal on a clean clone of 225d001 with an
   empty HOME, beside the urgent drain mend's layout run, with the same
   results as on a50aff0. It took 36.1 minutes on a50aff0 (the urgent drain
