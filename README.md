@@ -25,17 +25,16 @@ urgent drain now runs only while both ways of the set are dirty. The starve
 and flush tests count the drains and fail on the RTL before the mend. It
 costs flash traffic and two cycles of the waiting commit, not data.
 
-It was built by the flow of commit db56233 (runs/release.rst, Release 1.5).
-`make signoff` at ce4c06b, the same RTL with the flow before it, ended
-SIGNOFF FAIL on clock-pin slew at TT: the tree builder had left
-`u_bank3/rsp_beat[1]` on a branch net 43.6 um from its buffer, and its
-clock pin had 98.1 ps against 60 (runs/clock-slew.rst). The clock tree
-stage now moves every register that the builder leaves on a branch net to
-the nearest leaf net of its clock and gate; in this build it moved that one
-register. The build folder began as a rebuild of ce4c06b with `THREADS=8`
-up to the clock tree stage; `make signoff THREADS=8` at db56233 went on
-from the clock tree stage to the routing ECO, and at a1deaed (the same
-stage inputs) from there to the whole sign-off run.
+It was built by the flow of commit db56233 (runs/release.rst, Release 1.5),
+whose clock tree stage moves every register that the tree builder leaves on
+a branch net to the nearest leaf net of its clock and gate, since on a
+branch net a register's clock pin can exceed sign-off's 60 ps of slew at TT
+(runs/clock-slew.rst). In this build it moved one register,
+`u_bank3/rsp_beat[1]`, which has 20.2 ps on its leaf net. The build folder
+began as a rebuild of ce4c06b with `THREADS=8` up to the clock tree stage;
+`make signoff THREADS=8` at db56233 went on from the clock tree stage to
+the routing ECO, and at a1deaed (the same stage inputs) from there to the
+whole sign-off run.
 
 The whole sign-off run ends **SIGNOFF OPEN**: 28 checks pass, `lock`
 judged, and the one open item is the specification's throughput goal
