@@ -30,7 +30,8 @@ whose clock tree stage moves every register that the tree builder leaves on
 a branch net to the nearest leaf net of its clock and gate, since on a
 branch net a register's clock pin can exceed sign-off's 60 ps of slew at TT
 (runs/clock-slew.rst). In this build it moved one register,
-`u_bank3/rsp_beat[1]`, which has 20.2 ps on its leaf net. The build folder
+`u_bank3/rsp_beat[1]`, which has 20.2 ps on its leaf net (a probe outside
+the tree with the sign-off run's TT extraction). The build folder
 began as a rebuild of ce4c06b with `THREADS=8` up to the clock tree stage;
 `make signoff THREADS=8` at db56233 went on from the clock tree stage to
 the routing ECO, and at a1deaed (the same stage inputs) from there to the
